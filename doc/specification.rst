@@ -1,0 +1,278 @@
+Angelfish-ME specification
+==========================
+
+Angelfish-ME performs the integer motion search of the conferencing encoder. For each 16x16 macroblock it scores every
+candidate position of a configured search range in the reference windows that the layer reference-structure table allows
+for the macroblock's spatial and temporal layer, and on enhancement layers also the 2x upsampled base-layer block. It gives
+the best candidate of the 16x16 shape and of the four 8x8 shapes. The ports, registers, result format and cost are defined
+in the interface document, which this specification does not repeat.
+
+The block is ``me_top``, built in ASAP7 for 1.4 GHz. It holds eight identical hardened engine partitions (``me_engine``,
+instances ``u_engine0`` to ``u_engine7``) and the shared logic between them. Every fill beat is broadcast to all eight
+engines, so each engine holds the same windows and blocks and can score any batch of the macroblocks in flight.
+
+Levels and size
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - planned cells
+     - outline
+     - routing
+   * - ``me_engine``
+     - ``cand_seq``, ``window_align``, ``sad_array``, ``cost_track``, eight ``sram_256x64`` and one ``sram_128x64``
+     - 35,000
+     - 2:1, 62% starting utilization
+     - M1 to M6
+   * - ``me_top``
+     - ``layer_table``, ``fill_bcast``, ``upsampler``, ``dispatch``, ``merge``, ``ring_ctrl``, eight engines
+     - 30,000 of its own
+     - 4:1, engines in two rows of four
+     - M1 to M7, M8 and M9 for power
+
+The size parameter ``CANDIDATE_COLUMNS`` (``me_pkg``) is the number of adjacent candidates in a batch. A batch reads a row
+span of ``CANDIDATE_COLUMNS + 15`` pixels, which must lie within one 32-pixel read of four 8-pixel groups whose first
+column is a multiple of 4, and batches of one macroblock tile the range without overlap. The values that satisfy both are 4,
+8 and 12, and the block is built with 12.
+
+Batches and candidates
+----------------------
+
+A batch is ``CANDIDATE_COLUMNS`` horizontally adjacent candidates at one vertical position ``y`` in one window, from
+``first_x``, a multiple of 4, to ``first_x + CANDIDATE_COLUMNS - 1``. It carries ``last_x``, its last valid position.
+Candidates beyond ``last_x`` are masked: they take the cost 131,071 and never win, and the engine reads no window column
+beyond 127 for them.
+
+For each macroblock the dispatcher forms, in this order: the base token if the base candidate applies, then for window 0
+and then window 1, if enabled, for ``y`` from ``y_first`` to ``y_last``, the batches from ``x_first`` in steps of
+``CANDIDATE_COLUMNS`` while ``first_x <= x_last``, each with ``last_x = min(first_x + CANDIDATE_COLUMNS - 1, x_last)``.
+
+A batch takes 32 cycles in an engine. Each of the 16 rows is read once, as four 64-bit words in one cycle, and scored in two
+cycles: the left eight pixels of every candidate, then the right eight. The left and right halves of rows 0 to 7 and 8 to 15
+are the four 8x8 quadrants.
+
+Macroblocks in flight
+---------------------
+
+At most two macroblocks are in flight. They occupy the macroblock slots 0 and 1 in turn, and slot ``s`` selects the
+current-block buffer in the ``sram_128x64``, the current-block register set in the SAD array, the predictor registers and
+the merge slot. A header is accepted when a slot is free. The macroblock captures its layer entry and the search range then,
+and keeps them until its result has transferred, when the slot becomes free.
+
+A macroblock becomes ready for dispatch when its ``fill_go`` beat has been accepted and, if the base candidate applies, its
+upsampled base-layer block has been sent to the engines. ``fill_bcast`` then sends a go marker for the slot on the engine
+fill bus behind every beat of that macroblock, and the dispatcher may grant the macroblock's batches. An engine starts no
+batch of a slot before that slot's go marker has reached it and its current block is loaded, so every beat ahead of the
+marker has been written in that engine before the engine reads.
+
+Memories and their ports
+------------------------
+
+Each engine has nine macros behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - macro
+     - count
+     - contents
+   * - ``sram_256x64``
+     - ``fakeram_256x64``, 16.72 x 42.0 um
+     - 8
+     - window ``w`` bank ``b`` (instance ``u_window{w}_bank{b}``): 8-pixel column groups ``g`` with ``g mod 4 = b``
+   * - ``sram_128x64``
+     - ``fakeram7_128x64``, 16.72 x 21.6 um
+     - 1
+     - slot ``s``: current block in words ``64 s`` to ``64 s + 31``, upsampled base block in words ``64 s + 32`` to ``64 s + 63``
+
+A window bank word holds 8 pixels. Strip slot ``t`` of window row ``r`` is word ``5 r + t`` of each bank (240 of 256
+words), and bank ``b`` holds strip columns ``8 b`` to ``8 b + 7``. A window beat therefore writes one word in each of the
+four banks of its window. A block word holds 8 pixels of one row half: word ``2 r + h`` of a block is row ``r``, columns
+``8 h`` to ``8 h + 7``.
+
+The banks are single-ported. A slot bit, generated in ``fill_bcast`` and carried with every beat along the fill bus,
+alternates between write and read cycles. Engines read windows only in read cycles, and ``fill_bcast`` sends window beats in
+write cycles. While no granted batch is outstanding, window beats are also sent in read cycles, and the dispatcher then makes
+no grant until the last of them has reached every engine. A batch reads its row span once a row, in a read cycle, and holds
+it for both halves, so each bank is read at most every other cycle.
+
+Block beats carry four words for the ``sram_128x64``. An engine writes them in the four cycles after the beat arrives,
+so ``fill_bcast`` sends at most one block beat (current or upsampled base) every four cycles. The engine reads the buffer
+only to load a slot, in cycles when no block word is being written: after the slot's go marker, it reads the 32 current words
+into the slot's register set and the 32 base words alongside, and scores the base candidate in the extra SAD column as it
+goes, so the base candidate costs no batch time.
+
+Fill hides behind scoring within a row. An odd macroblock carries the next pair's strips (96 window beats) after its
+``fill_go``, and the next even macroblock's header is accepted once the result two macroblocks back has transferred. With
+56 batches a macroblock each engine spends 224 cycles on it, which covers the next macroblock's 16 block beats (64 cycles),
+its load (64 cycles) and the pipeline delays.
+
+Engine interface
+----------------
+
+Every engine input is registered at the engine's north edge, and every output leaves a register. All engine ports are
+synchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 64
+
+   * - port
+     - dir
+     - bits
+     - use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - clock; synchronous reset, active low, from the top's core reset synchronizer
+   * - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - in, out
+     - 
+     - scan; chains are stitched in the layout, and the RTL ties ``scan_out`` to 0
+   * - ``fill_valid``
+     - in
+     - 1
+     - a beat or go marker is present
+   * - ``fill_phase``
+     - in
+     - 1
+     - slot bit, every cycle: 1 in write cycles
+   * - ``fill_kind[1:0]``
+     - in
+     - 2
+     - 1 block beat, 2 window beat, 3 go marker
+   * - ``fill_mb_slot``
+     - in
+     - 1
+     - macroblock slot of a block beat or go marker
+   * - ``fill_window``, ``fill_row[5:0]``, ``fill_strip[2:0]``
+     - in
+     - 1, 6, 3
+     - window, row and strip slot of a window beat; beat index 0 to 15 of a block beat in ``fill_row[3:0]`` (0 to 7
+       current block, 8 to 15 upsampled base block, each with the layout of the interface's block beat)
+   * - ``fill_data[255:0]``
+     - in
+     - 256
+     - pixels
+   * - ``batch_valid``, ``batch_data[26:0]``
+     - in
+     - 1, 27
+     - a batch or base token for this engine, as ``me_pkg::batch_t``
+   * - ``credit_return``
+     - out
+     - 1
+     - one cycle for each batch or token that leaves the engine's two-entry queue
+   * - ``pred_valid``, ``pred_slot``, ``pred_data[55:0]``
+     - in
+     - 1, 1, 56
+     - predictor of a slot, as ``me_pkg::predictor_t``
+   * - ``release_valid``, ``release_slot``
+     - in
+     - 1, 1
+     - the slot's result has transferred: its predictor is no longer valid
+   * - ``ret_valid``, ``ret_slot``, ``ret_data[159:0]``
+     - out
+     - 1, 1, 160
+     - one return for each batch or token, in grant order, with the best candidate of each shape as ``me_pkg::shape_best_t``
+
+A batch at an engine waits in its queue until its slot's go marker has arrived and the register set is loaded, then runs
+through the SAD array. Its SADs wait at the cost stage until the slot's predictor is valid, while the SAD array goes on with
+the next batch. A base token needs the slot's loaded base SADs and the predictor, and passes to the cost stage without using
+the SAD array. The top sends a predictor to the engines before any release of the same slot that follows it, and the top
+makes no go marker for a slot before that slot's previous result has transferred, so the engine never sees a slot reused
+while it works on it.
+
+Pipeline and latency
+--------------------
+
+From the clock edge that issues the last window read of a macroblock to ``result_valid`` is at most 14 cycles, with the
+predictor present, the result port ready and no other macroblock ahead. The engine's share is at most 8 cycles, from that
+edge to ``ret_valid`` at its pin, and the top's at most 6, from ``ret_valid`` at an engine pin to ``result_valid``. Each level
+carries an assertion on its share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - bank output captured in the read register beside the banks
+   * - 2
+     - window select and alignment of the left half
+   * - 3
+     - left half: absolute differences and adder tree; right half aligned
+   * - 4
+     - left half accumulated; right half: absolute differences and adder tree
+   * - 5
+     - right half accumulated into the quadrant sums and the 16x16 sum
+   * - 6
+     - vector cost added, first compare level
+   * - 7
+     - best of each shape, engine output register
+   * - 8
+     - column merge of the two engines of a column in the spine
+   * - 9
+     - transport register east along the spine
+   * - 10
+     - final merge against the macroblock's running best
+   * - 11
+     - result output register
+
+A stage may be split where placed timing needs it, while each level stays within its share.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``layer_table``
+     - the nine layer entries and the search range, written over the ring; captured by a macroblock at its header
+   * - ``fill_bcast``
+     - fill and base input registers at the west pins, macroblock admission, the slot bit, beat pacing, and the engine fill
+       bus east along the spine
+   * - ``upsampler``
+     - the 4-tap 2x filter of the interface document, from 11 base beats to 8 block beats of the slot's base buffer
+   * - ``dispatch``
+     - per macroblock, the base token and batches in order; one grant per cycle to an engine with a credit, chosen round
+       robin; credits updated in the same cycle against returns from all eight engines; predictor broadcast and releases
+   * - ``merge``
+     - per slot, the running best of each shape over all returns and the return count; emits results in header order once
+       dispatch has finished the macroblock, every grant has returned and its predictor has been accepted
+   * - ``ring_ctrl``
+     - ring node on ``ring_clk``, and a request and acknowledge handshake to the registers in the core domain
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - registers
+   * - ``clk``
+     - 714 ps
+     - 10 ns
+     - every engine register and the top except the ring node
+   * - ``ring_clk``
+     - 20 ns, asynchronous to ``clk``
+     - 10 ns
+     - ring node and its synchronizers
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) in its own domain.
+Functional registers use a synchronous reset from that synchronizer, because ASAP7 scan flops have no asynchronous reset.
+Every clock gate (``clock_gate``, around the ASAP7 ICG, test enable on ``scan_en``) has the domain reset in its enable, so
+gated registers are reset too. The port ready and valid outputs are ANDed with the synchronizer output, which falls as soon
+as the reset pin does, so no port accepts or offers a transfer in reset. In ``test_mode`` both synchronizers hold their
+outputs inactive. Signals between the domains cross through ``sync_2ff`` wrappers.
+
+Every functional register is a scan flop. An engine has ten chains, and a top chain holds at most three engine chains and
+one top segment. Chains 0 to 26 are on ``clk`` and chain 27 on ``ring_clk``.

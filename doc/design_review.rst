@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it, and a second set of cases was worked through
+the plan and the requirements later. Each row gives the failing case, its severity, the fix that the specification now
+carries, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Dispatching a macroblock only after its predictor arrives leaves one macroblock in flight. At 56 batches a macroblock
+       the block scores 96 x 224 / (247 + T), which is 87 at a predictor turnaround T of 1 cycle.
+     - high
+     - The candidate set does not depend on the predictor. Engines start a macroblock's batches early and hold one finished
+       batch at the cost stage until the predictor arrives.
+     - ``workload`` with T = 8, figure ``scores_per_32_cycles``
+   * - 2
+     - An enhancement macroblock with no legal window has no batch, so the merge emits at once and the late base return lands
+       in the next macroblock's slot. Equal costs of a window and the base candidate resolve by arrival order.
+     - high
+     - The base token uses a credit and counts as a return. The base candidate has reference index 2 and position 0 in the
+       tie order. A macroblock without candidates gets a defined result, in order.
+     - ``base``, ``ties``
+   * - 3
+     - A batch from position 104 or 108 spans up to window column 134, in the strip that is being written for the next
+       window. Waiting for the strip costs about 30% of throughput; not waiting scores mixed pixels.
+     - high
+     - Each batch carries ``last_x``. Masked candidates take the largest cost, and no read for a valid candidate passes
+       column 127.
+     - ``edge``
+   * - 4
+     - A core reset with a merge slot part-way leaves that slot's clock gated off, so the stale count and costs survive into
+       the next macroblock. With a synchronous reset, ``pred_ready`` is still 1 at the first edge after ``rst_n`` falls.
+     - high
+     - Clock-gate enables include the domain reset. Port ready and valid outputs are ANDed with the asynchronously asserted
+       synchronizer output.
+     - ``reset_core``, ``reset_ring``, four-state simulation
+   * - 5
+     - At 14 columns from a first column of 4, the 29-pixel span covers groups 0 to 4, two of them in bank 0. At 10, batches on
+       multiples of four rescore or skip two columns.
+     - medium
+     - The supported values are 4, 8 and 12.
+     - first synthesis record in runs/
+   * - 6
+     - Two current-block register sets are 4,096 flops, and the pipeline adds about 2,000, against four chains of under
+       1,000.
+     - medium
+     - Ten engine chains of under 1,000 flops; at most three engine chains in a top chain.
+     - scan shift simulation and the chain length check
+   * - 7
+     - Counting the right half of the last row puts the result register at cycle 14, with no spare cycle for a transport
+       stage from the west column.
+     - medium
+     - The latency table counts the right half, folds the adder tree into the difference stage and uses the engine's output
+       register as the best-of-batch stage: 11 cycles, split 8 in the engine and 6 at the top at most.
+     - latency assertions in ``me_engine`` and ``me_top``, exercised by every run
+   * - 8
+     - At a row change 288 window beats wait for the last macroblock, about 600 cycles at one beat every other cycle, which
+       gives 93 rather than 96 over a 1280-pixel row.
+     - medium
+     - Every cycle carries a window beat while no batch is outstanding. The scoring rate is measured within a row, and the
+       row change cost is its own figure.
+     - ``workload``, figure ``row_change_cycles``
+   * - 9
+     - 300 + 300 ps of insertion delay becomes about 655 ps with the 5% late derate and the clock driver. Opposite engines add
+       about 55 ps of derated skew to 90 ps nominal.
+     - medium
+     - Insertion budgets of 270 ps in the engine and 280 ps at the top, skew of 40, 30 and 20 ps nominal, reported derated by
+       the flat timing script.
+     - flat timing script on both levels' routed results
+   * - 10
+     - At the cut west of column 3, about 880 wires cross a 40 um spine, 61% of the M4 and M6 tracks before clock, scan and
+       vias.
+     - medium
+     - The spine is about 48 um, the top about 984 by 246 um, about 56% of the tracks at the busiest cut.
+     - global route congestion of the first top placement
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - Window beats accepted at full rate at a row change travel west to east while the first grant travels east to west, so
+       a beat can reach a far engine after it has started reading, and the single-ported bank reads and writes in one cycle.
+     - high
+     - Engines start a slot's batches only after that slot's go marker, which follows all its beats on the fill bus. After a
+       window beat sent in a read cycle, the dispatcher grants nothing until that beat has reached every engine. Each engine
+       asserts that no bank is read and written in one cycle.
+     - ``workload`` row change, bank assertion in ``me_engine``
+   * - 12
+     - The ECO revision is signed off against the base revision's port budgets, so a result path that meets 45% but not 50%
+       passes.
+     - high
+     - The ECO revision gets its own sign-off configuration with the 52% fill and 50% result budgets, a frozen table, the 4%
+       limit and zero changed clock cells.
+     - ECO sign-off run
+   * - 13
+     - A predictor sent before the previous macroblock's result, as for the first macroblock of a row, would overwrite the
+       predictor that the macroblock in flight still uses.
+     - high
+     - Predictors are held per macroblock slot and belong to macroblocks by count. ``pred_ready`` is 1 only while the
+       predictor's own register is free.
+     - ``early_pred``
+   * - 14
+     - A 16x16 upsampled block needs 11 by 11 base pixels for a 4-tap filter, but the base-layer block had no defined size,
+       beat count or edge rule.
+     - medium
+     - The base region is 11 by 11 pixels from row and column ``8 mb - 1``, one row a beat, with the filter, rounding and
+       clipping of the interface document. Picture edges are replicated by the fetch unit.
+     - ``base``, model comparison in every run with base candidates
+   * - 15
+     - After a core reset in mid-traffic the fetch unit holds a beat in the middle of a base-layer block, and every later
+       block is misframed.
+     - medium
+     - All senders restart at a macroblock boundary after a core reset, and the block drops every partial block and
+       predictor in reset.
+     - ``reset_core``
+   * - 16
+     - A layer table or range write between a macroblock's fill and its dispatch makes the dispatcher wait for a base block
+       that never comes, or search part of a macroblock with each range.
+     - medium
+     - Each macroblock captures its layer entry and the range when its header is accepted. Writes affect later macroblocks
+       only.
+     - ``cfg_write``

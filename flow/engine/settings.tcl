@@ -1,0 +1,43 @@
+set top me_engine
+
+# floorplan
+set core_utilization 0.62
+set width_over_height 2.0
+set core_margin 0.54
+set row_height 0.27
+set site_width 0.054
+set least_channel 5.0
+set macro_halo 1.08
+set mouth_depth 4.32
+set read_box_width 6.0
+set read_box_height 8.64
+set read_register_reach 20.0
+set pin_layer M5
+set port_band 3.24
+
+# signal pins along the north edge, by interface, as shares of the die width
+set pin_regions {
+    fill      {0.03 0.40} {fill_*}
+    test      {0.43 0.57} {rst_n scan_en test_mode scan_in* scan_out*}
+    batch     {0.59 0.68} {batch_* credit_return}
+    predictor {0.69 0.78} {pred_* release_*}
+    return    {0.79 0.97} {ret_*}
+}
+
+# taps and power grid
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 2.16
+set m6_width 0.288
+set m6_pitch 4.32
+
+# scan
+set scan_chains 10
+set scan_chain_limit 1000
+
+# placement
+set place_density 0.70
+set fast_flavour_share 0.27
+set routing_layers M2-M6

@@ -1,0 +1,43 @@
+set top me_top
+
+# outline
+set row_height 0.27
+set site_width 0.054
+set column_grid 0.432
+set channel 10.368
+set spine_rows 178
+set margin_rows 8
+
+# pins
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_gap_at_spine 1.08
+
+# power grid
+set rail_width 0.018
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.0
+set mesh_width 1.6
+set mesh_pitch 8.0
+set mesh_offset 1.2
+set bump_pitch 40.0
+set pad_size 16.0
+
+# scan: 27 core chains of three engine chains and a top segment each, and the ring chain
+set core_scan_chains 27
+set engine_chains_per_top_chain 3
+set engine_scan_chains 80
+set scan_band [expr {10 * $row_height}]
+
+# placement
+set port_column_width 12.0
+set corner_size 40.0
+set hub_gap 5.0
+set place_density 0.60
+set routing_layers M2-M7
+set clock_layers M4-M7

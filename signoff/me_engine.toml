@@ -1,0 +1,50 @@
+include = "signoff/me_engine.limits.toml"
+design = "designs/me_engine.json"
+
+[files]
+synth = "build/me_engine/1_synth.v"
+def = "build/me_engine/6_final.def"
+gds = "build/me_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/me_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/me_engine.sdc"]
+
+# port budgets: the top's spine hop takes 75% of the period, the engine 25% between pin and register
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 75]
+output_pct = [0, 75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are chained by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine has no reset synchronizer of its own; test_mode acts in the top's synchronizers and reaches the engine only so that its port list matches the top's"

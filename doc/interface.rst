@@ -181,8 +181,10 @@ The usual order, which the fetch unit is expected to follow, slides the window b
 * Every odd macroblock sends, after its ``fill_go``, the strip of both windows that the next pair of macroblocks needs, into
   slot ``(b + 4) mod 5``. The next even macroblock then has window base slot ``(b + 1) mod 5``.
 
-A window beat is accepted only when no earlier macroblock still has a batch to read, so it can never overwrite columns that a
-macroblock in flight reads. The block does not check that the fetch unit names the right slots.
+A window beat for strip slot ``t`` is accepted only when no earlier macroblock that still has a batch to read uses slot ``t``,
+that is when ``(t - b) mod 5 = 4`` for the window base slot ``b`` of each such macroblock. It can therefore never overwrite
+columns that a macroblock in flight reads. The block does not check that the fetch unit names the right slots.
+``fill_window`` and ``fill_strip`` are ignored on headers and block beats.
 
 Base-layer blocks
 -----------------
@@ -312,10 +314,10 @@ Registers are reached over the register ring. They live in the core clock domain
      - results given since reset in 15:0 (wrapping), macroblocks in flight in 17:16
 
 A written range is used as written: ``x_first`` above ``x_last`` or ``y_first`` above ``y_last``, or a field beyond 112 or
-32, gives no window candidate. A write takes effect for macroblocks whose header is accepted after the write completes. Each
-macroblock captures its layer entry and the search range when its header is accepted and uses that copy throughout, so a
-write never changes a macroblock in flight. A read of an address not in the table, or a write to ``ID`` or ``STATUS``,
-completes with the error status and changes nothing.
+32, gives no window candidate. A write takes effect for macroblocks whose header transfers at the fill port after the write's response has been sent.
+Each macroblock captures its layer entry and the search range when its header transfers and uses that copy throughout, so
+a write never changes a macroblock whose header has transferred. An access to an address not in the table, or a write to
+``ID`` or ``STATUS``, completes with the error status and changes nothing.
 
 Register ring
 -------------
@@ -350,13 +352,14 @@ Resets
 
 While ``rst_n`` is low, ``fill_ready``, ``base_ready``, ``pred_ready`` and ``result_valid`` are 0 from the moment that it
 falls, and every macroblock, predictor and partial base-layer block held inside is dropped. The registers return to their
-reset values. After ``rst_n`` rises, these ports may show 1 from the third rising edge of ``clk`` on, and the first cycle in which a ready is 1 accepts a transfer. The fetch unit and
-mode decision must restart at a macroblock boundary: the first fill beat is a header, the first base-layer beat is the top
+reset values. After ``rst_n`` rises, these ports may show 1 from the third rising edge of ``clk`` on, and the first cycle in which a ready is 1 accepts a transfer. Window contents are not kept through a core reset. The fetch unit and mode decision must restart at the start of a
+macroblock row: the first fill beat is a header of a row's first macroblock, followed by all five strips of both windows, the first base-layer beat is the top
 row of a region, and the first predictor belongs to the first macroblock after reset. The ring keeps running through a core
 reset and answers core register accesses with the error status.
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and packets on ``ring_in`` are dropped. The core keeps searching with
-its configuration. A request that the ring had taken before its reset gets no response.
+its configuration. A request that the ring had taken before its reset gets no response, and a write that it had taken may or
+may not be performed. Packets are taken again from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 Ordering where requests meet
 ----------------------------
@@ -370,10 +373,10 @@ Ordering where requests meet
      - Never in the same cycle. Window beats are accepted in write slots, and in any cycle only while no granted batch is
        outstanding, after which no batch is granted until those beats are written in every engine.
    * - Window beat of macroblock ``n`` against reads of earlier macroblocks
-     - The beat waits on ``fill_ready`` until every earlier macroblock has no batch left to read.
+     - The beat waits on ``fill_ready`` until no earlier macroblock with a batch left to read uses its strip slot.
    * - Two macroblocks in flight
-     - A header is accepted only while fewer than two macroblocks are in flight. A macroblock leaves when its result
-       transfers. Results keep header order.
+     - Headers transfer into a short input queue, and a header leaves it only while fewer than two macroblocks are in
+       flight. A macroblock leaves when its result transfers. Results keep header order.
    * - Credits against returns
      - Each engine has two credits. In one cycle the dispatcher grants at most one batch, and the credit count of each engine
        is its count less that grant plus that engine's return of the same cycle, so a grant and a return never lose a credit.
@@ -384,7 +387,7 @@ Ordering where requests meet
    * - Ring access during a core reset
      - Completes on the ring with the error status.
    * - Register write while macroblocks are in flight
-     - Takes effect from the next accepted header.
+     - Takes effect from the first header that transfers after the write's response.
    * - Result back-pressure
      - Searching continues until both macroblocks in flight are complete; then fill headers wait.
 

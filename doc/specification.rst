@@ -107,9 +107,11 @@ into the slot's register set and the 32 base words alongside, and scores the bas
 goes, so the base candidate costs no batch time.
 
 Fill hides behind scoring within a row. An odd macroblock carries the next pair's strips (96 window beats) after its
-``fill_go``, and the next even macroblock's header is accepted once the result two macroblocks back has transferred. With
-56 batches a macroblock each engine spends 224 cycles on it, which covers the next macroblock's 16 block beats (64 cycles),
-its load (64 cycles) and the pipeline delays.
+``fill_go``, into the slot that only the previous pair read, so those beats go in while the even macroblock of the same
+pair is still searched. The next even macroblock's header leaves the input queue once the result two macroblocks back has
+transferred. With 56 batches a macroblock each engine spends 224 cycles on it, which covers the odd macroblock's strip
+beats (192 cycles at one beat every other cycle), the next macroblock's 16 block beats (64 cycles), its load (64 cycles)
+and the pipeline delays, as long as these overlap as described.
 
 Engine interface
 ----------------
@@ -182,9 +184,12 @@ synchronous to ``clk``.
 A batch at an engine waits in its queue until its slot's go marker has arrived and the register set is loaded, then runs
 through the SAD array. Its SADs wait at the cost stage until the slot's predictor is valid, while the SAD array goes on with
 the next batch. A base token needs the slot's loaded base SADs and the predictor, and passes to the cost stage without using
-the SAD array. The top sends a predictor to the engines before any release of the same slot that follows it, and the top
+the SAD array. An engine holds up to two finished batches, one at the cost stage and one in the accumulators, before
+the next batch waits. A predictor and a release of the same slot in one cycle leave the predictor valid, since the
+predictor then belongs to the slot's next macroblock. The top sends a predictor to the engines before any release of the same slot that follows it, and the top
 makes no go marker for a slot before that slot's previous result has transferred, so the engine never sees a slot reused
-while it works on it.
+while it works on it. A release clears the slot's go and load state, so it must reach every engine before the slot's next
+go marker, which the top's order of release, header and fill guarantees.
 
 Pipeline and latency
 --------------------
@@ -198,29 +203,40 @@ carries an assertion on its share.
    :header-rows: 1
 
    * - cycle
+     - level
      - stage
    * - 1
+     - engine
      - bank output captured in the read register beside the banks
    * - 2
+     - engine
      - window select and alignment of the left half
    * - 3
-     - left half: absolute differences and adder tree; right half aligned
+     - engine
+     - left half: absolute differences and two-pixel partial sums; right half aligned
    * - 4
-     - left half accumulated; right half: absolute differences and adder tree
+     - engine
+     - left half: row sums; right half: absolute differences and partial sums
    * - 5
-     - right half accumulated into the quadrant sums and the 16x16 sum
+     - engine
+     - left half accumulated into the quadrant sums; right half: row sums
    * - 6
-     - vector cost added, first compare level
+     - engine
+     - right half accumulated, batch sums moved to the hold register
    * - 7
-     - best of each shape, engine output register
+     - engine
+     - vector cost added, first compare level
    * - 8
-     - column merge of the two engines of a column in the spine
-   * - 9
-     - transport register east along the spine
-   * - 10
-     - final merge against the macroblock's running best
-   * - 11
-     - result output register
+     - engine
+     - best of each shape, engine output register
+   * - 9 to 14
+     - top
+     - column merge of the two engines of a column, transport east along the spine, final merge against the
+       macroblock's running best, result output register
+
+The adder tree of the plan's first synthesis did not fit one cycle at SS, so the differences, partial sums and row sums
+take three stages and the engine uses its whole share. The engine returns the window position of each winner, and the
+merge turns it into a vector.
 
 A stage may be split where placed timing needs it, while each level stays within its share.
 

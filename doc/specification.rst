@@ -98,7 +98,10 @@ The banks are single-ported. A slot bit, generated in ``fill_bcast`` and carried
 alternates between write and read cycles. Engines read windows only in read cycles, and ``fill_bcast`` sends window beats in
 write cycles. While no granted batch is outstanding, window beats are also sent in read cycles, and the dispatcher then makes
 no grant until the last of them has reached every engine. A batch reads its row span once a row, in a read cycle, and holds
-it for both halves, so each bank is read at most every other cycle.
+it for both halves, so each bank is read at most every other cycle. Each window has a write register of its own, which
+takes a window beat from the engine's input register and writes it in the next cycle, so no register drives the banks of
+both windows. The write register keeps the beat's slot bit, and rows are read only in cycles in which that bit shows a read
+cycle.
 
 Block beats carry four words for the ``sram_128x64``. An engine writes them in the four cycles after the beat arrives,
 so ``fill_bcast`` sends at most one block beat (current or upsampled base) every four cycles. The engine reads the buffer
@@ -130,8 +133,10 @@ synchronous to ``clk``.
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - clock; synchronous reset, active low, from the top's core reset synchronizer
-   * - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - clock; synchronous reset, active low, from the top's core reset synchronizer, registered at the pin, so the
+       engine enters and leaves reset one cycle after the top's registers (a transfer that a top register starts in its
+       first cycle out of reset is still taken)
+   * - ``scan_en``, ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, out
      - 
      - scan; chains are stitched in the layout, and the RTL ties ``scan_out`` to 0
@@ -189,7 +194,9 @@ the next batch waits. A predictor and a release of the same slot in one cycle le
 predictor then belongs to the slot's next macroblock. The top sends a predictor to the engines before any release of the same slot that follows it, and the top
 makes no go marker for a slot before that slot's previous result has transferred, so the engine never sees a slot reused
 while it works on it. A release clears the slot's go and load state, so it must reach every engine before the slot's next
-go marker, which the top's order of release, header and fill guarantees.
+go marker, which the top's order of release, header and fill guarantees. A release or a go marker of a slot also ends a
+load of that slot in progress, and the engine drops the words of that load still in its pipeline, so a load completes only
+for the macroblock whose go marker started it. The go marker then loads the slot again from its first word.
 
 Pipeline and latency
 --------------------
@@ -225,10 +232,10 @@ carries an assertion on its share.
      - right half accumulated, batch sums moved to the hold register
    * - 7
      - engine
-     - vector cost added, first compare level
+     - cost of each candidate, and the cheaper candidate of each pair of neighbors
    * - 8
      - engine
-     - best of each shape, engine output register
+     - best of each shape, every pair against every other, engine output register
    * - 9 to 14
      - top
      - column merge of the two engines of a column, transport east along the spine, final merge against the
@@ -237,6 +244,13 @@ carries an assertion on its share.
 The adder tree of the plan's first synthesis did not fit one cycle at SS, so the differences, partial sums and row sums
 take three stages and the engine uses its whole share. The engine returns the window position of each winner, and the
 merge turns it into a vector.
+
+With the predictor present, the vector costs are ready before the SADs. While a batch is still in the SAD array, the
+engine computes from the predictor the vector cost of each candidate, the difference of the vector costs within each pair
+of neighbors and, for a base token, the base candidate's costs. In cycle 7 the right candidate of a pair is the cheaper one
+when its SAD less the left one's, plus that difference, is negative, and the two candidates' costs are added beside that
+sign. In cycle 8 every pair is compared with every other at once, and a pair wins a tie against any pair to its right, so
+equal costs keep the smaller ``x``.
 
 A stage may be split where placed timing needs it, while each level stays within its share.
 
@@ -290,5 +304,5 @@ gated registers are reset too. The port ready and valid outputs are ANDed with t
 as the reset pin does, so no port accepts or offers a transfer in reset. In ``test_mode`` both synchronizers hold their
 outputs inactive. Signals between the domains cross through ``sync_2ff`` wrappers.
 
-Every functional register is a scan flop. An engine has ten chains, and a top chain holds at most three engine chains and
+Every functional register is a scan flop. An engine has twelve chains, and a top chain holds at most three engine chains and
 one top segment. Chains 0 to 26 are on ``clk`` and chain 27 on ``ring_clk``.

@@ -25,6 +25,7 @@ module cand_seq
   output logic [1:0][3:0]        window_enable,
   output logic [1:0]             window_write,
   output logic [1:0][3:0][7:0]   window_address,
+  output logic [1:0][255:0]      window_data,
 
   output logic                   row_read,
   output logic                   row_window,
@@ -42,6 +43,7 @@ module cand_seq
   output logic                   load_base,
   output logic [4:0]             load_word,
   output logic                   load_slot,
+  output logic [1:0]             load_flush,
   input  logic                   load_done,
   input  logic                   load_done_slot,
 
@@ -85,14 +87,28 @@ module cand_seq
   assign predictor = predictor_q;
 
   // go marker and load state per slot
+  // A go marker or a release of a slot ends any load of that slot in progress, and the SAD array drops the
+  // load's words still in flight, so that a load begun for one macroblock never marks the next one loaded. The
+  // go marker then starts the load again from its first word.
   logic [1:0] go_q;
   logic [1:0] load_begun_q;
   logic [1:0] loaded_q;
   logic       go_arrive;
+  logic [1:0] go_slot;
+  logic [1:0] release_slots;
+  logic [1:0] load_stop;
   logic       load_start;
   logic       load_start_slot;
 
   assign go_arrive = fill_valid && fill_kind == ENGINE_FILL_GO;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      go_slot[s] = go_arrive && fill_mb_slot == 1'(s);
+      release_slots[s] = release_valid && release_slot == 1'(s);
+      load_stop[s] = go_slot[s] || release_slots[s];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,26 +117,28 @@ module cand_seq
       loaded_q <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (go_arrive && fill_mb_slot == 1'(s)) begin
+        if (go_slot[s]) begin
           go_q[s] <= 1'b1;
-        end else if (release_valid && release_slot == 1'(s)) begin
+        end else if (release_slots[s]) begin
           go_q[s] <= 1'b0;
         end
 
-        if (load_start && load_start_slot == 1'(s)) begin
-          load_begun_q[s] <= 1'b1;
-        end else if (release_valid && release_slot == 1'(s)) begin
+        if (load_stop[s]) begin
           load_begun_q[s] <= 1'b0;
+        end else if (load_start && load_start_slot == 1'(s)) begin
+          load_begun_q[s] <= 1'b1;
         end
 
-        if (load_done && load_done_slot == 1'(s)) begin
-          loaded_q[s] <= 1'b1;
-        end else if (release_valid && release_slot == 1'(s)) begin
+        if (load_stop[s]) begin
           loaded_q[s] <= 1'b0;
+        end else if (load_done && load_done_slot == 1'(s)) begin
+          loaded_q[s] <= 1'b1;
         end
       end
     end
   end
+
+  assign load_flush = load_stop;
 
   // block beat write buffer
   logic         block_arrive;
@@ -162,11 +180,13 @@ module cand_seq
   logic       load_slot_q;
   logic [5:0] load_step_q;
   logic [1:0] load_wanted;
+  logic       load_abort;
 
-  assign load_wanted = go_q & ~load_begun_q;
+  assign load_wanted = go_q & ~load_begun_q & ~load_stop;
   assign load_start = !load_active_q && load_wanted != 2'b00;
   assign load_start_slot = !load_wanted[0];
-  assign load_read = load_active_q && !block_busy_q;
+  assign load_abort = load_active_q && load_stop[load_slot_q];
+  assign load_read = load_active_q && !block_busy_q && !load_abort;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,6 +197,8 @@ module cand_seq
       load_active_q <= 1'b1;
       load_slot_q <= load_start_slot;
       load_step_q <= '0;
+    end else if (load_abort) begin
+      load_active_q <= 1'b0;
     end else if (load_read) begin
       load_active_q <= load_step_q != 6'd63;
       load_step_q <= load_step_q + 6'd1;
@@ -272,7 +294,52 @@ module cand_seq
     end
   end
 
-  // row reads, issued only in read cycles and never in two cycles running
+  // window write registers, one per window, so that no register drives the banks of both windows
+  // A window beat is written in the cycle after it leaves the input register, so the write stage carries the
+  // beat's slot bit along, and rows are read only in cycles whose write stage holds a read slot.
+  logic                  window_beat;
+  logic [7:0]            beat_address;
+  logic [1:0]            write_valid_q;
+  logic                  write_phase_q;
+  logic [1:0][7:0]       write_address;
+
+  assign window_beat = fill_valid && fill_kind == FILL_WINDOW;
+  assign beat_address = {fill_row, 2'b00} + 8'(fill_row) + 8'(fill_strip);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid_q <= '0;
+      write_phase_q <= 1'b0;
+    end else begin
+      write_phase_q <= fill_phase;
+      for (int w = 0; w < 2; w++) begin
+        write_valid_q[w] <= window_beat && fill_window == 1'(w);
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 2; w++) begin : g_write
+    logic         write_clk;
+    logic [7:0]   address_q;
+    logic [255:0] data_q;
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      ((window_beat && fill_window == 1'(w)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      address_q <= beat_address;
+      data_q <= fill_data;
+    end
+
+    assign write_address[w] = address_q;
+    assign window_data[w] = data_q;
+  end
+
+  // row reads, never in two cycles running
   logic            read_wait_q;
   logic [3:0]      read_row_q;
   logic [3:0][7:0] read_address_q;
@@ -281,7 +348,7 @@ module cand_seq
   logic [2:0]      read_rotate_q;
   logic            read_slot_q;
 
-  assign row_read = read_active_q && !fill_phase && !read_wait_q;
+  assign row_read = read_active_q && !write_phase_q && !read_wait_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,19 +387,13 @@ module cand_seq
   assign row_index = read_row_q;
   assign row_slot = read_slot_q;
 
-  // window bank ports: a registered window beat is written as it leaves the input register
-  logic       window_beat;
-  logic [7:0] write_address;
-
-  assign window_beat = fill_valid && fill_kind == FILL_WINDOW;
-  assign write_address = {fill_row, 2'b00} + 8'(fill_row) + 8'(fill_strip);
-
+  // window bank ports
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      window_write[w] = window_beat && fill_window == 1'(w);
+      window_write[w] = write_valid_q[w];
       for (int b = 0; b < 4; b++) begin
-        window_enable[w][b] = window_write[w] || (row_read && read_window_q == 1'(w) && read_groups_q[b]);
-        window_address[w][b] = window_write[w] ? write_address : read_address_q[b];
+        window_enable[w][b] = write_valid_q[w] || (row_read && read_window_q == 1'(w) && read_groups_q[b]);
+        window_address[w][b] = write_valid_q[w] ? write_address[w] : read_address_q[b];
       end
     end
   end
@@ -343,5 +404,20 @@ module cand_seq
 
   assert property (@(posedge clk) disable iff (!rst_n) !(block_arrive && block_busy_q && block_word_q != 2'd3))
     else $error("cand_seq: block beat before the previous one was written");
+
+  // a slot is released before its next go marker, and only once none of its batches is queued here
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(go_arrive && loaded_q[fill_mb_slot]))
+    else $error("cand_seq: go marker for slot %0d while it is loaded", fill_mb_slot);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(release_valid && ((queue_valid_q[0] && queue_q[0].mb_slot == release_slot)
+                                       || (queue_valid_q[1] && queue_q[1].mb_slot == release_slot))))
+    else $error("cand_seq: release of slot %0d with a batch of it queued", release_slot);
+
+  // a finished load always belongs to the slot's current go marker
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   load_done |-> go_q[load_done_slot] && load_begun_q[load_done_slot] && !loaded_q[load_done_slot])
+    else $error("cand_seq: load of slot %0d finished without its go marker", load_done_slot);
 
 endmodule

@@ -144,7 +144,7 @@ module cost_track
     hold_quadrant_q <= result_quadrant;
   end
 
-  // vector cost of the head item, in four stages
+  // vector cost of the head item, in five stages
   predictor_t        head_predictor;
   logic signed [9:0] predicted_x;
   logic signed [9:0] predicted_y;
@@ -154,6 +154,7 @@ module cost_track
   logic              distance_ok_q;
   logic              product_ok_q;
   logic              vector_ok_q;
+  logic              gap_ok_q;
   logic signed [9:0] offset_x_q;
   logic [7:0]        distance_y_q;
   logic [7:0]        lambda_offset_q;
@@ -162,6 +163,8 @@ module cost_track
   logic [CANDIDATE_COLUMNS-1:0][12:0] product_high_q;
   logic [CANDIDATE_COLUMNS-1:0][11:0] product_low_q;
   logic [CANDIDATE_COLUMNS-1:0][14:0] vector_cost_q;
+  logic [PAIRS-1:0][15:0]             vector_gap_q;
+  logic [4:0][COST_BITS-1:0]          base_cost_q;
 
   assign head_predictor = predictor[head_q.mb_slot];
 
@@ -185,11 +188,13 @@ module cost_track
       distance_ok_q <= 1'b0;
       product_ok_q <= 1'b0;
       vector_ok_q <= 1'b0;
+      gap_ok_q <= 1'b0;
     end else begin
       offset_ok_q <= head_valid_q && pred_present[head_q.mb_slot] && !fire;
       distance_ok_q <= offset_ok_q && !fire;
       product_ok_q <= distance_ok_q && !fire;
       vector_ok_q <= product_ok_q && !fire;
+      gap_ok_q <= vector_ok_q && !fire;
     end
   end
 
@@ -226,34 +231,53 @@ module cost_track
     for (int i = 0; i < CANDIDATE_COLUMNS; i++) begin
       vector_cost_q[i] <= 15'(({product_high_q[i], 4'd0} + 17'(product_low_q[i])) >> 2);
     end
+
+    for (int j = 0; j < PAIRS; j++) begin
+      vector_gap_q[j] <= 16'(vector_cost_q[2 * j + 1]) - 16'(vector_cost_q[2 * j]);
+    end
+    for (int k = 0; k < 5; k++) begin
+      base_cost_q[k] <= COST_BITS'(head_base_sad_q[k]) + COST_BITS'(vector_cost_q[0]);
+    end
   end
 
-  // cost and the first compare level, pairs of neighboring candidates
-  logic [CANDIDATE_COLUMNS-1:0][4:0][COST_BITS-1:0] cost;
-  logic [4:0][PAIRS-1:0][COST_BITS-1:0]             pair_cost;
-  logic [4:0][PAIRS-1:0]                            pair_right;
+  // first compare level, pairs of neighboring candidates
+  // The right candidate of a pair wins when its SAD less the left one's, plus the gap of their vector costs, is
+  // negative. That sign is taken from one three-input sum of registers, so it does not wait for the cost adders,
+  // which run beside it and only feed the selection.
+  logic [4:0][PAIRS-1:0][COST_BITS-1:0] pair_cost;
+  logic [4:0][PAIRS-1:0]                pair_right;
 
-  assign fire = head_valid_q && vector_ok_q && (head_q.token || hold_valid_q);
+  assign fire = head_valid_q && gap_ok_q && (head_q.token || hold_valid_q);
 
   always_comb begin
-    for (int i = 0; i < CANDIDATE_COLUMNS; i++) begin
-      logic [4:0][15:0] sad;
-      sad[0] = hold_total_q[i];
-      for (int k = 1; k < 5; k++) begin
-        sad[k] = 16'(hold_quadrant_q[i][k - 1]);
-      end
-      if (i == 0 && head_base_q) begin
-        sad = head_base_sad_q;
-      end
-      for (int k = 0; k < 5; k++) begin
-        cost[i][k] = head_q.masked[i] ? COST_MAX : COST_BITS'(sad[k]) + COST_BITS'(vector_cost_q[i]);
-      end
-    end
-
     for (int k = 0; k < 5; k++) begin
       for (int j = 0; j < PAIRS; j++) begin
-        pair_right[k][j] = cost[2 * j + 1][k] < cost[2 * j][k];
-        pair_cost[k][j] = pair_right[k][j] ? cost[2 * j + 1][k] : cost[2 * j][k];
+        logic [15:0]          left_sad;
+        logic [15:0]          right_sad;
+        logic [COST_BITS-1:0] left_cost;
+        logic [COST_BITS-1:0] right_cost;
+        if (k == 0) begin
+          left_sad = hold_total_q[2 * j];
+          right_sad = hold_total_q[2 * j + 1];
+        end else begin
+          left_sad = 16'(hold_quadrant_q[2 * j][k - 1]);
+          right_sad = 16'(hold_quadrant_q[2 * j + 1][k - 1]);
+        end
+        left_cost = COST_BITS'(left_sad) + COST_BITS'(vector_cost_q[2 * j]);
+        right_cost = COST_BITS'(right_sad) + COST_BITS'(vector_cost_q[2 * j + 1]);
+        pair_right[k][j] = signed'(18'(right_sad) - 18'(left_sad) + 18'(signed'(vector_gap_q[j]))) < 0
+                           && !head_q.masked[2 * j + 1];
+        if (head_q.masked[2 * j]) begin
+          pair_cost[k][j] = COST_MAX;
+        end else if (pair_right[k][j]) begin
+          pair_cost[k][j] = right_cost;
+        end else begin
+          pair_cost[k][j] = left_cost;
+        end
+      end
+      // a base token takes column 0 from its own cost, and masks every other column
+      if (head_base_q) begin
+        pair_cost[k][0] = base_cost_q[k];
       end
     end
   end
@@ -293,25 +317,46 @@ module cost_track
     pair_right_q <= pair_right;
   end
 
-  // best of each shape; on equal cost the smaller x stays, as the pairs run left to right
-  shape_best_t best;
+  // best of each shape
+  // Every pair is compared with every other at once, and the pair that beats all others wins. A pair wins a tie
+  // against any pair to its right, so on equal cost the smaller x stays.
+  logic [PAIRS-1:0][6:0] pair_x;
+  shape_best_t           best;
 
   always_comb begin
+    for (int j = 0; j < PAIRS; j++) begin
+      pair_x[j] = pair_first_x_q + 7'(2 * j);
+    end
+
     for (int k = 0; k < 5; k++) begin
-      logic [COST_BITS-1:0] best_cost;
-      logic [3:0]           best_index;
-      best_cost = pair_cost_q[k][0];
-      best_index = {3'd0, pair_right_q[k][0]};
-      for (int j = 1; j < PAIRS; j++) begin
-        if (pair_cost_q[k][j] < best_cost) begin
-          best_cost = pair_cost_q[k][j];
-          best_index = 4'(2 * j) + 4'(pair_right_q[k][j]);
+      logic [PAIRS-1:0][PAIRS-1:0] beats;
+      logic [PAIRS-1:0]            wins;
+      logic [COST_BITS-1:0]        best_cost;
+      logic [6:0]                  best_x;
+      beats = '0;
+      for (int a = 1; a < PAIRS; a++) begin
+        for (int b = 0; b < a; b++) begin
+          beats[a][b] = pair_cost_q[k][a] < pair_cost_q[k][b];
         end
+      end
+      best_cost = '0;
+      best_x = '0;
+      for (int j = 0; j < PAIRS; j++) begin
+        wins[j] = 1'b1;
+        for (int i = 0; i < PAIRS; i++) begin
+          if (i < j) begin
+            wins[j] = wins[j] && beats[j][i];
+          end else if (i > j) begin
+            wins[j] = wins[j] && !beats[i][j];
+          end
+        end
+        best_cost = best_cost | ({COST_BITS{wins[j]}} & pair_cost_q[k][j]);
+        best_x = best_x | ({7{wins[j]}} & {pair_x[j][6:1], pair_right_q[k][j]});
       end
       best[k].cost = best_cost;
       best[k].ref_index = pair_token_q ? REF_BASE : {1'b0, pair_window_q};
       best[k].pos_y = pair_token_q ? 6'd0 : pair_y_q;
-      best[k].pos_x = pair_token_q ? 7'd0 : pair_first_x_q + 7'(best_index);
+      best[k].pos_x = pair_token_q ? 7'd0 : best_x;
     end
   end
 

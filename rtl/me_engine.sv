@@ -35,6 +35,15 @@ module me_engine
   // chains are stitched in the layout
   assign scan_out = '0;
 
+  // reset registered at the pin
+  // The reset arrives as late as the other inputs and reaches nearly every register, so it takes a register of
+  // its own here. The engine then enters and leaves reset one cycle after the top.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // inputs registered at the pins
   logic         fill_valid_q;
   logic         fill_phase_q;
@@ -53,7 +62,7 @@ module me_engine
   logic         release_slot_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       fill_valid_q <= 1'b0;
       fill_phase_q <= 1'b0;
       batch_valid_q <= 1'b0;
@@ -85,6 +94,7 @@ module me_engine
   logic [1:0][3:0]        window_enable;
   logic [1:0]             window_write;
   logic [1:0][3:0][7:0]   window_address;
+  logic [1:0][255:0]      window_data;
   logic [1:0][3:0][63:0]  window_read_data;
   logic                   row_read;
   logic                   row_window;
@@ -101,6 +111,7 @@ module me_engine
   logic                   load_base;
   logic [4:0]             load_word;
   logic                   load_slot;
+  logic [1:0]             load_flush;
   logic                   load_done;
   logic                   load_done_slot;
   logic                   item_push;
@@ -114,7 +125,7 @@ module me_engine
 
   cand_seq u_cand_seq (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_q),
     .scan_en          (scan_en),
     .fill_valid       (fill_valid_q),
     .fill_phase       (fill_phase_q),
@@ -135,6 +146,7 @@ module me_engine
     .window_enable    (window_enable),
     .window_write     (window_write),
     .window_address   (window_address),
+    .window_data      (window_data),
     .row_read         (row_read),
     .row_window       (row_window),
     .row_rotate       (row_rotate),
@@ -149,6 +161,7 @@ module me_engine
     .load_base        (load_base),
     .load_word        (load_word),
     .load_slot        (load_slot),
+    .load_flush       (load_flush),
     .load_done        (load_done),
     .load_done_slot   (load_done_slot),
     .item_push        (item_push),
@@ -166,7 +179,7 @@ module me_engine
     .enable     (window_enable[0][0]),
     .write      (window_write[0]),
     .address    (window_address[0][0]),
-    .write_data (fill_data_q[63:0]),
+    .write_data (window_data[0][63:0]),
     .read_data  (window_read_data[0][0])
   );
 
@@ -175,7 +188,7 @@ module me_engine
     .enable     (window_enable[0][1]),
     .write      (window_write[0]),
     .address    (window_address[0][1]),
-    .write_data (fill_data_q[127:64]),
+    .write_data (window_data[0][127:64]),
     .read_data  (window_read_data[0][1])
   );
 
@@ -184,7 +197,7 @@ module me_engine
     .enable     (window_enable[0][2]),
     .write      (window_write[0]),
     .address    (window_address[0][2]),
-    .write_data (fill_data_q[191:128]),
+    .write_data (window_data[0][191:128]),
     .read_data  (window_read_data[0][2])
   );
 
@@ -193,7 +206,7 @@ module me_engine
     .enable     (window_enable[0][3]),
     .write      (window_write[0]),
     .address    (window_address[0][3]),
-    .write_data (fill_data_q[255:192]),
+    .write_data (window_data[0][255:192]),
     .read_data  (window_read_data[0][3])
   );
 
@@ -202,7 +215,7 @@ module me_engine
     .enable     (window_enable[1][0]),
     .write      (window_write[1]),
     .address    (window_address[1][0]),
-    .write_data (fill_data_q[63:0]),
+    .write_data (window_data[1][63:0]),
     .read_data  (window_read_data[1][0])
   );
 
@@ -211,7 +224,7 @@ module me_engine
     .enable     (window_enable[1][1]),
     .write      (window_write[1]),
     .address    (window_address[1][1]),
-    .write_data (fill_data_q[127:64]),
+    .write_data (window_data[1][127:64]),
     .read_data  (window_read_data[1][1])
   );
 
@@ -220,7 +233,7 @@ module me_engine
     .enable     (window_enable[1][2]),
     .write      (window_write[1]),
     .address    (window_address[1][2]),
-    .write_data (fill_data_q[191:128]),
+    .write_data (window_data[1][191:128]),
     .read_data  (window_read_data[1][2])
   );
 
@@ -229,7 +242,7 @@ module me_engine
     .enable     (window_enable[1][3]),
     .write      (window_write[1]),
     .address    (window_address[1][3]),
-    .write_data (fill_data_q[255:192]),
+    .write_data (window_data[1][255:192]),
     .read_data  (window_read_data[1][3])
   );
 
@@ -255,7 +268,7 @@ module me_engine
 
   window_align u_window_align (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_q),
     .scan_en        (scan_en),
     .row_read       (row_read),
     .row_window     (row_window),
@@ -284,7 +297,7 @@ module me_engine
 
   sad_array u_sad_array (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_q),
     .scan_en         (scan_en),
     .align_valid     (align_valid),
     .align_half      (align_half),
@@ -298,6 +311,7 @@ module me_engine
     .load_base       (load_base),
     .load_word       (load_word),
     .load_slot       (load_slot),
+    .load_flush      (load_flush),
     .block_read_data (block_read_data),
     .load_done       (load_done),
     .load_done_slot  (load_done_slot),
@@ -312,7 +326,7 @@ module me_engine
   // cost and best candidates
   cost_track u_cost_track (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_q),
     .scan_en         (scan_en),
     .item_push       (item_push),
     .item            (item),
@@ -335,7 +349,7 @@ module me_engine
   // a bank is never read and written in one cycle
   for (genvar w = 0; w < 2; w++) begin : g_bank_check
     for (genvar b = 0; b < 4; b++) begin : g_bank
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n_q)
                        !(window_write[w] && row_read && row_window == 1'(w) && row_groups[b]))
         else $error("me_engine: window %0d bank %0d read and written in one cycle", w, b);
     end
@@ -348,9 +362,9 @@ module me_engine
   logic returned_or_reset;
 
   assign last_read_timed = row_read && row_index == 4'd15 && pred_present[row_slot] && head_batch && batches_pending == 2'd1;
-  assign returned_or_reset = ret_valid || !rst_n;
+  assign returned_or_reset = ret_valid || !rst_n_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n_q)
                    $past(last_read_timed, 9) |-> ret_valid || $past(returned_or_reset, 1) || $past(returned_or_reset, 2)
                                                  || $past(returned_or_reset, 3) || $past(returned_or_reset, 4)
                                                  || $past(returned_or_reset, 5) || $past(returned_or_reset, 6)

@@ -20,6 +20,7 @@ module sad_array
   input  logic                                  load_base,
   input  logic [4:0]                            load_word,
   input  logic                                  load_slot,
+  input  logic [1:0]                            load_flush,
   input  logic [63:0]                           block_read_data,
   output logic                                  load_done,
   output logic                                  load_done_slot,
@@ -45,7 +46,7 @@ module sad_array
     return sum;
   endfunction
 
-  // load pipeline beside the block buffer
+  // load pipeline beside the block buffer; a flushed slot's words are dropped wherever they are
   logic        load_issued_q;
   logic        load_issued_base_q;
   logic [4:0]  load_issued_word_q;
@@ -81,12 +82,12 @@ module sad_array
       base_last_q <= 1'b0;
       load_done_q <= 1'b0;
     end else begin
-      load_issued_q <= load_read;
-      load_data_valid_q <= load_issued_q;
-      base_partial_valid_q <= load_data_valid_q && load_data_base_q;
-      base_sum_valid_q <= base_partial_valid_q;
-      base_last_q <= base_sum_valid_q && base_sum_word_q == 5'd31;
-      load_done_q <= base_last_q;
+      load_issued_q <= load_read && !load_flush[load_slot];
+      load_data_valid_q <= load_issued_q && !load_flush[load_issued_slot_q];
+      base_partial_valid_q <= load_data_valid_q && load_data_base_q && !load_flush[load_data_slot_q];
+      base_sum_valid_q <= base_partial_valid_q && !load_flush[base_partial_slot_q];
+      base_last_q <= base_sum_valid_q && base_sum_word_q == 5'd31 && !load_flush[base_sum_slot_q];
+      load_done_q <= base_last_q && !load_flush[base_last_slot_q];
     end
   end
 
@@ -145,7 +146,7 @@ module sad_array
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (base_last_q && base_last_slot_q == 1'(s)) begin
+      if (base_last_q && base_last_slot_q == 1'(s) && !load_flush[s]) begin
         base_total_slot_q[s] <= base_total_q;
         base_quadrant_slot_q[s] <= base_quadrant_q;
       end
@@ -167,7 +168,8 @@ module sad_array
 
       clock_gate u_word_gate (
         .clk         (clk),
-        .enable      ((load_data_valid_q && !load_data_base_q && load_data_slot_q == 1'(s) && load_data_word_q == 5'(i)) || !rst_n),
+        .enable      ((load_data_valid_q && !load_data_base_q && load_data_slot_q == 1'(s) && load_data_word_q == 5'(i)
+                     && !load_flush[s]) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
       );

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow or the bench that decided something. Timing is at SS (0.63 V, 100 C) with the
+specification's uncertainty and 5% derates; placed figures use ideal clocks. Area is standard-cell area without macros
+unless marked. The record of each run, with the paths or report lines behind its figures, is in the file named in the
+first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - E1 (``e1_engine_first_placement.rst``)
+     - ``me_engine``
+     - placement
+     - -118.0
+     - -5,823
+     - +5.3
+     - 0 (trial global route)
+     - not routed
+     - 48,442
+     - 13,766 with macros
+   * - T1 (``t1_top_first_placement.rst``)
+     - ``me_top``
+     - placement
+     - -687.0
+     - -939,699
+     - +13.5
+     - 0 after rip-up (14,834 in the first pass)
+     - not routed
+     - 52,915
+     - 7,700 of top cells
+   * - B1 (``b1_bench_first_rtl.rst``)
+     - ``me_top`` RTL
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5 of 10 runs pass

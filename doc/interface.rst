@@ -41,10 +41,10 @@ Ports
      - in
      - 1
      - 1 during scan test; holds both internal resets inactive; 0 in functional operation
-   * - ``scan_in[27:0]``, ``scan_out[27:0]``
+   * - ``scan_in[32:0]``, ``scan_out[32:0]``
      - in, out
-     - 28
-     - scan chains; chains 0 to 26 are on ``clk``, chain 27 is on ``ring_clk``
+     - 33
+     - scan chains; chains 0 to 31 are on ``clk``, chain 32 is on ``ring_clk``
    * - ``fill_valid``, ``fill_ready``
      - in, out
      - 1, 1
@@ -375,8 +375,9 @@ Ordering where requests meet
    * - Window beat of macroblock ``n`` against reads of earlier macroblocks
      - The beat waits on ``fill_ready`` until no earlier macroblock with a batch left to read uses its strip slot.
    * - Two macroblocks in flight
-     - Headers transfer into a short input queue, and a header leaves it only while fewer than two macroblocks are in
-       flight. A macroblock leaves when its result transfers. Results keep header order.
+     - A header transfers only while fewer than two macroblocks are in flight. A macroblock leaves when its result
+       transfers. Results keep header order. While two macroblocks are in flight, ``fill_ready`` can fall for a cycle after
+       each beat.
    * - Credits against returns
      - Each engine has two credits. In one cycle the dispatcher grants at most one batch, and the credit count of each engine
        is its count less that grant plus that engine's return of the same cycle, so a grant and a return never lose a credit.

@@ -59,14 +59,22 @@ Macroblocks in flight
 
 At most two macroblocks are in flight. They occupy the macroblock slots 0 and 1 in turn, and slot ``s`` selects the
 current-block buffer in the ``sram_128x64``, the current-block register set in the SAD array, the predictor registers and
-the merge slot. A header is accepted when a slot is free. The macroblock captures its layer entry and the search range then,
-and keeps them until its result has transferred, when the slot becomes free.
+the merge slot. A header transfers at the fill port only while fewer than two macroblocks are in flight, and its entry in
+the four-entry input queue then takes a copy of the layer table and the search range. The header leaves the queue when a
+slot is free, and the macroblock keeps the layer entry and range that it selects from that copy until its result has
+transferred, when the slot becomes free. Because ``fill_ready`` is registered and cannot see the next beat, it rises while
+two macroblocks are in flight only for a beat that the port already holds and that is not a header, so the fill port then
+takes at most one beat every other cycle.
 
 A macroblock becomes ready for dispatch when its ``fill_go`` beat has been accepted and, if the base candidate applies, its
 upsampled base-layer block has been sent to the engines. ``fill_bcast`` then sends a go marker for the slot on the engine
 fill bus behind every beat of that macroblock, and the dispatcher may grant the macroblock's batches. An engine starts no
 batch of a slot before that slot's go marker has reached it and its current block is loaded, so every beat ahead of the
 marker has been written in that engine before the engine reads.
+
+A macroblock without a candidate, with no legal window over a usable range and no base candidate, gets no go marker on the
+engine bus. Its go event goes to the dispatcher alone, so no engine loads its slot, and no load can outlast the
+macroblock's early release and complete for the next macroblock of the slot.
 
 Memories and their ports
 ------------------------
@@ -109,6 +117,10 @@ only to load a slot, in cycles when no block word is being written: after the sl
 into the slot's register set and the 32 base words alongside, and scores the base candidate in the extra SAD column as it
 goes, so the base candidate costs no batch time.
 
+A window beat of strip slot ``t`` waits while the earlier macroblock in flight reads slot ``t``, that is every slot but
+``(b + 4) mod 5`` for its window base slot ``b``. ``fill_bcast`` counts that macroblock as reading until its release has
+come back along the spine, which is never earlier than its last batch.
+
 Fill hides behind scoring within a row. An odd macroblock carries the next pair's strips (96 window beats) after its
 ``fill_go``, into the slot that only the previous pair read, so those beats go in while the even macroblock of the same
 pair is still searched. The next even macroblock's header leaves the input queue once the result two macroblocks back has
@@ -133,9 +145,9 @@ synchronous to ``clk``.
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - clock; synchronous reset, active low, from the top's core reset synchronizer, registered at the pin, so the
-       engine enters and leaves reset one cycle after the top's registers (a transfer that a top register starts in its
-       first cycle out of reset is still taken)
+     - clock; synchronous reset, active low, two registers after the top's core reset synchronizer and registered once
+       more at the pin, so the engine enters and leaves reset in the same cycle as the top registers that drive its inputs
+       (a transfer that a top register starts in its first cycle out of reset is taken)
    * - ``scan_en``, ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, out
      - 
@@ -236,10 +248,24 @@ carries an assertion on its share.
    * - 8
      - engine
      - best of each shape, every pair against every other, engine output register
-   * - 9 to 14
+   * - 9
      - top
-     - column merge of the two engines of a column, transport east along the spine, final merge against the
-       macroblock's running best, result output register
+     - column register beside each engine column: the better return of the column's two engines, one lane for each slot
+   * - 10
+     - top
+     - columns 0 and 1 merged beside column 1
+   * - 11
+     - top
+     - columns 0 to 2 merged beside column 2
+   * - 12
+     - top
+     - columns 0 to 3 merged beside column 3
+   * - 13
+     - top
+     - final merge into the slot's running best at the east hub; its return count compared with the grants
+   * - 14
+     - top
+     - result output register
 
 The adder tree of the plan's first synthesis did not fit one cycle at SS, so the differences, partial sums and row sums
 take three stages and the engine uses its whole share. The engine returns the window position of each winner, and the
@@ -252,6 +278,12 @@ when its SAD less the left one's, plus that difference, is negative, and the two
 sign. In cycle 8 every pair is compared with every other at once, and a pair wins a tie against any pair to its right, so
 equal costs keep the smaller ``x``.
 
+The top merges the returns on their way east instead of gathering them at the east hub. Each stage takes what the columns
+west of it have sent, one column further, and adds its own column, so no stage carries a result across more than one
+column and the final merge compares two values. The table counts a return of column 0, and a return of column ``c``
+reaches the running best ``3 - c`` cycles earlier. Each slot has a lane of its own through every stage, so the returns
+of one macroblock never wait behind those of the other.
+
 A stage may be split where placed timing needs it, while each level stays within its share.
 
 Top units
@@ -263,20 +295,37 @@ Top units
    * - unit
      - function
    * - ``layer_table``
-     - the nine layer entries and the search range, written over the ring; captured by a macroblock at its header
+     - the nine layer entries and the search range, written over the ring; a ring request is copied into core registers
+       on its synchronized edge and decoded in the next cycle
    * - ``fill_bcast``
-     - fill and base input registers at the west pins, macroblock admission, the slot bit, beat pacing, and the engine fill
-       bus east along the spine
+     - fill and base input registers at the west pins; the four-entry fill queue, in which a header keeps its copy of the
+       configuration; admission of at most two macroblocks; the slot bit; beat pacing against the strip slots that the
+       earlier macroblock reads; and the engine fill bus east along the spine, one stage per column and one more beside
+       the east hub for contexts and go events
    * - ``upsampler``
-     - the 4-tap 2x filter of the interface document, from 11 base beats to 8 block beats of the slot's base buffer
+     - the 4-tap 2x filter of the interface document, from 11 base beats to 8 block beats of the slot's base buffer; each
+       pass takes two cycles, the tap sums and then the weighting, rounding and clip
    * - ``dispatch``
      - per macroblock, the base token and batches in order; one grant per cycle to an engine with a credit, chosen round
-       robin; credits updated in the same cycle against returns from all eight engines; predictor broadcast and releases
+       robin; credits updated in the same cycle against returns from all eight engines; predictor port, broadcast and
+       releases
    * - ``merge``
-     - per slot, the running best of each shape over all returns and the return count; emits results in header order once
-       dispatch has finished the macroblock, every grant has returned and its predictor has been accepted
+     - per slot, the returns merged along the spine, the running best of each shape and the return count; emits results
+       in header order once dispatch has finished the macroblock, every grant has returned and its predictor has been
+       accepted
    * - ``ring_ctrl``
      - ring node on ``ring_clk``, and a request and acknowledge handshake to the registers in the core domain
+
+Batches, predictors and releases leave the east hub through registers in ``dispatch`` and go west one column a cycle
+through spine stages in ``me_top``, and credit returns come east the same way. Each stage drives the engine pins of its
+column or takes its inputs from them, which holds it beside that column. A batch carries its engine as a one-hot mask,
+so an engine's ``batch_valid`` comes straight from a register. The release reaches ``fill_bcast`` from the stage of
+column 0, so every engine has it before the slot's next header can leave the input queue.
+
+The result register drives the result port directly and is loaded only while it is empty, so ``result_ready`` reaches
+only the valid register and the two release registers. A result that waits behind another costs one idle cycle after
+that one transfers. A merge slot is emptied when its result is loaded, and the slot is released to the rest of the
+block, the engines included, when the result transfers.
 
 Clocks, resets and test
 -----------------------
@@ -300,9 +349,36 @@ Clocks, resets and test
 Each reset is asserted asynchronously and released through a two-flop synchronizer (``reset_sync``) in its own domain.
 Functional registers use a synchronous reset from that synchronizer, because ASAP7 scan flops have no asynchronous reset.
 Every clock gate (``clock_gate``, around the ASAP7 ICG, test enable on ``scan_en``) has the domain reset in its enable, so
-gated registers are reset too. The port ready and valid outputs are ANDed with the synchronizer output, which falls as soon
-as the reset pin does, so no port accepts or offers a transfer in reset. In ``test_mode`` both synchronizers hold their
-outputs inactive. Signals between the domains cross through ``sync_2ff`` wrappers.
+gated registers are reset too. In ``test_mode`` every synchronizer holds its output inactive. Signals between the domains
+cross through ``sync_2ff`` wrappers.
+
+The core reset has three synchronizers. The one at the middle of the spine resets the logic. Three registers carry its
+output to each engine column and to each hub, and the last of them resets the top logic there. An engine pin takes the
+second, and the engine registers its reset once more, so every engine and every top unit enters and leaves reset in the
+same cycle, three cycles after that synchronizer. A synchronizer at each port side gates that side's ready and valid
+outputs: the west one ``fill_ready`` and ``base_ready``, the east one ``pred_ready`` and ``result_valid``. Its output falls
+as soon as ``rst_n`` does, so no port accepts or offers a transfer in reset. It is released two cycles after ``rst_n``,
+earlier than the logic, but the ready and valid registers behind the gates are held at 0 by their unit's reset, so a port
+stays closed until its logic has left reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - registers after the synchronizer
+   * - engine logic
+     - middle synchronizer
+     - two to the engine pin, one in the engine
+   * - top logic of each engine column and each hub
+     - middle synchronizer
+     - three
+   * - west port gates
+     - west synchronizer
+     - none
+   * - east port gates
+     - east synchronizer
+     - none
 
 Every functional register is a scan flop. An engine has twelve chains, and a top chain holds at most three engine chains and
-one top segment. Chains 0 to 26 are on ``clk`` and chain 27 on ``ring_clk``.
+one top segment. Chains 0 to 31 are on ``clk`` and chain 32 on ``ring_clk``.

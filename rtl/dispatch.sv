@@ -1,47 +1,49 @@
 module dispatch
   import me_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 port_rst_n,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        port_rst_n,
 
-  // macroblock context and go markers at the east end of the fill bus
-  input  logic                 context_valid,
-  input  logic                 context_slot,
-  input  logic                 context_odd,
-  input  logic [2:0]           context_base_strip,
-  input  logic [1:0]           context_windows,
-  input  logic                 context_base,
-  input  logic [6:0]           context_x_first,
-  input  logic [6:0]           context_x_last,
-  input  logic [5:0]           context_y_first,
-  input  logic [5:0]           context_y_last,
-  input  logic                 go_valid,
-  input  logic                 go_slot,
+  // macroblock context and go events at the east end of the fill bus
+  input  logic                        context_valid,
+  input  logic                        context_slot,
+  input  logic                        context_odd,
+  input  logic [2:0]                  context_base_strip,
+  input  logic [1:0]                  context_windows,
+  input  logic                        context_base,
+  input  logic [6:0]                  context_x_first,
+  input  logic [6:0]                  context_x_last,
+  input  logic [5:0]                  context_y_first,
+  input  logic [5:0]                  context_y_last,
+  input  logic                        go_valid,
+  input  logic                        go_slot,
 
-  // engines
-  output logic [7:0]           batch_valid,
-  output logic [7:0][26:0]     batch_data,
-  input  logic [7:0]           credit_return,
-  output logic [3:0]           engine_pred_valid,
-  output logic [3:0]           engine_pred_slot,
-  output logic [3:0][55:0]     engine_pred_data,
-  output logic [3:0]           engine_release_valid,
-  output logic [3:0]           engine_release_slot,
+  // hub registers of the batch bus and the broadcast, which the spine stages carry west
+  output logic [ENGINES-1:0]          batch_target,
+  output batch_t                      batch_data,
+  output logic                        pred_out_valid,
+  output logic                        pred_out_slot,
+  output predictor_t                  pred_out_data,
+  output logic                        release_valid,
+  output logic                        release_slot,
+
+  // credit returns as they reach the east end of the spine
+  input  logic [ENGINES-1:0]          credit_return,
 
   // predictor port
-  input  logic                 pred_valid,
-  output logic                 pred_ready,
-  input  logic [55:0]          pred_data,
+  input  logic                        pred_valid,
+  output logic                        pred_ready,
+  input  predictor_t                  pred_data,
 
   // merge
-  input  logic [1:0]           released,
-  output logic [1:0][9:0]      grant_count,
-  output logic [1:0]           dispatch_done,
-  output logic [1:0]           pred_accepted
+  input  logic [1:0]                  released,
+  output logic [1:0][9:0]             grant_count,
+  output logic [1:0]                  dispatch_done,
+  output logic [1:0]                  pred_accepted
 );
 
-  // context of each slot
+  // context of each slot; a window without a usable range arrives disabled
   logic [1:0]      slot_window0;
   logic [1:0]      slot_window1;
   logic [1:0]      slot_base;
@@ -52,15 +54,11 @@ module dispatch
   logic [1:0][5:0] slot_y_first;
   logic [1:0][5:0] slot_y_last;
   logic [1:0]      go_seen;
-  logic            range_usable;
-
-  assign range_usable = context_x_first <= context_x_last && context_x_last <= 7'(MAX_POS_X)
-                        && context_y_first <= context_y_last && context_y_last <= 6'(MAX_POS_Y);
 
   always_ff @(posedge clk) begin
     if (context_valid) begin
-      slot_window0[context_slot] <= context_windows[0] & range_usable;
-      slot_window1[context_slot] <= context_windows[1] & range_usable;
+      slot_window0[context_slot] <= context_windows[0];
+      slot_window1[context_slot] <= context_windows[1];
       slot_base[context_slot] <= context_base;
       slot_odd[context_slot] <= context_odd;
       slot_base_strip[context_slot] <= context_base_strip;
@@ -166,42 +164,36 @@ module dispatch
   end
 
   // round robin over the engines that hold a credit
-  logic [7:0][1:0] credits;
-  logic [7:0]      has_credit;
-  logic [2:0]      pointer;
-  logic [2:0]      chosen;
-  logic            found;
-
-  always_comb begin
-    found = 1'b0;
-    chosen = pointer;
-    for (int offset = 0; offset < ENGINES; offset++) begin
-      if (!found && has_credit[3'(pointer + 3'(offset))]) begin
-        found = 1'b1;
-        chosen = 3'(pointer + 3'(offset));
-      end
-    end
-  end
+  // The engines above the last one granted come first. Both candidates are the lowest set bit of a request
+  // vector, which keeps the path from the credit counters through the choice back to them short.
+  logic [ENGINES-1:0][1:0]     credits;
+  logic [ENGINES-1:0]          has_credit;
+  logic [ENGINES-1:0]          above_last;
+  logic [ENGINES-1:0]          masked;
+  logic [ENGINES-1:0]          request;
+  logic [ENGINES-1:0]          chosen;
+  logic                        found;
 
   always_comb begin
     for (int engine = 0; engine < ENGINES; engine++) begin
       has_credit[engine] = credits[engine] != 2'd0;
     end
+    masked = has_credit & above_last;
+    request = masked != '0 ? masked : has_credit;
+    chosen = request & (~request + ENGINES'(1));
+    found = has_credit != '0;
   end
 
   assign grant = active && found;
 
-  // credit returns come east in two stages
-  logic [7:0] credit_middle;
-  logic [7:0] credit_back;
+  // credit returns, registered once more at the hub
+  logic [ENGINES-1:0] credit_back;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_middle <= '0;
       credit_back <= '0;
     end else begin
-      credit_middle <= credit_return;
-      credit_back <= credit_middle;
+      credit_back <= credit_return;
     end
   end
 
@@ -211,13 +203,13 @@ module dispatch
       for (int engine = 0; engine < ENGINES; engine++) begin
         credits[engine] <= 2'd2;
       end
-      pointer <= 3'd0;
+      above_last <= '1;
     end else begin
       for (int engine = 0; engine < ENGINES; engine++) begin
-        credits[engine] <= credits[engine] - {1'b0, grant && chosen == 3'(engine)} + {1'b0, credit_back[engine]};
+        credits[engine] <= credits[engine] - {1'b0, grant && chosen[engine]} + {1'b0, credit_back[engine]};
       end
       if (grant) begin
-        pointer <= chosen + 3'd1;
+        above_last <= ~(chosen | (chosen - ENGINES'(1)));
       end
     end
   end
@@ -265,7 +257,7 @@ module dispatch
   // predictor input registers at the pins
   logic       pred_in_valid;
   logic       pred_in_open;
-  logic [55:0] pred_in_data;
+  predictor_t pred_in_data;
   logic       pred_take;
 
   always_ff @(posedge clk) begin
@@ -305,65 +297,20 @@ module dispatch
 
   assign pred_ready = pred_ready_q & port_rst_n;
 
-  // batch bus and broadcast, registered at the hub and then once per column westwards
-  typedef struct packed {
-    logic       valid;
-    logic [2:0] engine;
-    batch_t     batch;
-  } batch_stage_t;
-
-  typedef struct packed {
-    logic       pred_valid;
-    logic       pred_slot;
-    logic [55:0] pred;
-    logic       release_valid;
-    logic       release_slot;
-  } broadcast_stage_t;
-
-  batch_stage_t           batch_hub;
-  batch_stage_t [3:0]     batch_column;
-  broadcast_stage_t       broadcast_hub;
-  broadcast_stage_t [3:0] broadcast_column;
-
+  // hub registers; a predictor and a release share every spine stage, so each engine sees them in the order made
   always_ff @(posedge clk) begin
-    batch_hub.engine <= chosen;
-    batch_hub.batch <= offer;
-    broadcast_hub.pred_slot <= pred_slot;
-    broadcast_hub.pred <= pred_in_data;
-    broadcast_hub.release_slot <= released[1];
-    batch_column[3] <= batch_hub;
-    broadcast_column[3] <= broadcast_hub;
-    for (int column = 0; column < 3; column++) begin
-      batch_column[column] <= batch_column[column + 1];
-      broadcast_column[column] <= broadcast_column[column + 1];
-    end
+    batch_data <= offer;
+    pred_out_slot <= pred_slot;
+    pred_out_data <= pred_in_data;
+    release_slot <= released[1];
     if (!rst_n) begin
-      batch_hub.valid <= 1'b0;
-      broadcast_hub.pred_valid <= 1'b0;
-      broadcast_hub.release_valid <= 1'b0;
-      for (int column = 0; column < 4; column++) begin
-        batch_column[column].valid <= 1'b0;
-        broadcast_column[column].pred_valid <= 1'b0;
-        broadcast_column[column].release_valid <= 1'b0;
-      end
+      batch_target <= '0;
+      pred_out_valid <= 1'b0;
+      release_valid <= 1'b0;
     end else begin
-      batch_hub.valid <= grant;
-      broadcast_hub.pred_valid <= pred_take;
-      broadcast_hub.release_valid <= |released;
-    end
-  end
-
-  always_comb begin
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      batch_valid[engine] = batch_column[engine % 4].valid && batch_column[engine % 4].engine == 3'(engine);
-      batch_data[engine] = batch_column[engine % 4].batch;
-    end
-    for (int column = 0; column < 4; column++) begin
-      engine_pred_valid[column] = broadcast_column[column].pred_valid;
-      engine_pred_slot[column] = broadcast_column[column].pred_slot;
-      engine_pred_data[column] = broadcast_column[column].pred;
-      engine_release_valid[column] = broadcast_column[column].release_valid;
-      engine_release_slot[column] = broadcast_column[column].release_slot;
+      batch_target <= grant ? chosen : '0;
+      pred_out_valid <= pred_take;
+      release_valid <= |released;
     end
   end
 

@@ -33,10 +33,21 @@ module layer_table
   localparam logic [2:0] LAYER_RESET = 3'h3;
 
   // request from the ring domain
-  logic request_seen;
-  logic acknowledge;
-  logic access_start;
-  logic core_in_reset;
+  // The ring holds the request fields steady from before its request rises until after the acknowledge has
+  // fallen. The fields that a register takes are copied into core registers on the synchronized rising edge and
+  // used from the next cycle, so no ring register feeds core logic.
+  logic        request_seen;
+  logic        request_last;
+  logic        access_start;
+  logic        access_perform;
+  logic        acknowledge;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [4:0]  request_low;
+  logic [6:0]  request_x_last;
+  logic [5:0]  request_y_first;
+  logic [5:0]  request_y_last;
+  logic        core_in_reset;
 
   sync_2ff u_request_sync (
     .clk      (clk),
@@ -44,13 +55,37 @@ module layer_table
     .data_out (request_seen)
   );
 
-  // The acknowledge follows the synchronized request with no reset, so the ring gets an answer while the core is
-  // in reset. The response registers change only on the rising edge of the acknowledge.
+  assign access_start = request_seen & ~request_last;
+
+  // write data bits outside every register field are dropped
+  logic unused_write_bits;
+
+  assign unused_write_bits = ^{access_write_data[31:30], access_write_data[23:22], access_write_data[15],
+                               access_write_data[7:5]};
+
   always_ff @(posedge clk) begin
-    acknowledge <= request_seen;
+    if (access_start) begin
+      request_write <= access_write;
+      request_address <= access_address;
+      request_low <= access_write_data[4:0];
+      request_x_last <= access_write_data[14:8];
+      request_y_first <= access_write_data[21:16];
+      request_y_last <= access_write_data[29:24];
+    end
   end
 
-  assign access_start = request_seen & ~acknowledge;
+  // The handshake registers have no reset, so the ring gets an answer while the core is in reset. The response
+  // registers change only in the cycle before the acknowledge rises.
+  always_ff @(posedge clk) begin
+    request_last <= request_seen;
+    access_perform <= access_start;
+    if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end else if (access_perform) begin
+      acknowledge <= 1'b1;
+    end
+  end
+
   assign core_in_reset = ~(rst_n & port_rst_n);
 
   // address decode
@@ -60,17 +95,17 @@ module layer_table
   logic       is_status;
   logic [3:0] layer_index;
 
-  assign is_id = access_address == ADDRESS_ID;
-  assign is_range = access_address == ADDRESS_SEARCH_RANGE;
-  assign is_layer = access_address >= ADDRESS_LAYER_FIRST && access_address <= ADDRESS_LAYER_LAST;
-  assign is_status = access_address == ADDRESS_STATUS;
-  assign layer_index = 4'(access_address - ADDRESS_LAYER_FIRST);
+  assign is_id = request_address == ADDRESS_ID;
+  assign is_range = request_address == ADDRESS_SEARCH_RANGE;
+  assign is_layer = request_address >= ADDRESS_LAYER_FIRST && request_address <= ADDRESS_LAYER_LAST;
+  assign is_status = request_address == ADDRESS_STATUS;
+  assign layer_index = 4'(request_address - ADDRESS_LAYER_FIRST);
 
   logic write_range;
   logic write_layer;
 
-  assign write_range = access_start & ~core_in_reset & access_write & is_range;
-  assign write_layer = access_start & ~core_in_reset & access_write & is_layer;
+  assign write_range = access_perform & ~core_in_reset & request_write & is_range;
+  assign write_layer = access_perform & ~core_in_reset & request_write & is_layer;
 
   // registers
   logic [15:0] results_given;
@@ -85,13 +120,13 @@ module layer_table
       results_given <= 16'd0;
     end else begin
       if (write_range) begin
-        range_x_first <= {access_write_data[4:0], 2'b00};
-        range_x_last <= access_write_data[14:8];
-        range_y_first <= access_write_data[21:16];
-        range_y_last <= access_write_data[29:24];
+        range_x_first <= {request_low, 2'b00};
+        range_x_last <= request_x_last;
+        range_y_first <= request_y_first;
+        range_y_last <= request_y_last;
       end
       if (write_layer) begin
-        layer_entries[layer_index] <= access_write_data[2:0];
+        layer_entries[layer_index] <= request_low[2:0];
       end
       if (result_counted) begin
         results_given <= results_given + 16'd1;
@@ -122,11 +157,11 @@ module layer_table
 
   // response, held until the next request
   always_ff @(posedge clk) begin
-    if (access_start) begin
+    if (access_perform) begin
       if (core_in_reset) begin
         access_error <= 1'b1;
         access_read_data <= '0;
-      end else if (access_write) begin
+      end else if (request_write) begin
         access_error <= ~write_known;
         access_read_data <= '0;
       end else begin

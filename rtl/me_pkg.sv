@@ -5,8 +5,8 @@ package me_pkg;
 
   // engines and scan
   localparam int ENGINES = 8;
-  localparam int ENGINE_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS = 28;
+  localparam int ENGINE_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 33;
 
   // window geometry in pixels
   localparam int WINDOW_ROWS = 48;

@@ -1142,8 +1142,8 @@ module me_top_tb;
     pred_turnaround = 8;
     scene = new_scene(SCENE_TEXTURE);
     plan_row(row, 0, 0, row_length, scene);
-    // 80 batches a macroblock: at 56 or 64 the strips of the odd macroblocks hold up the next headers
-    add_write(row[0], ADDR_SEARCH_RANGE, encode_range(0, 95, 14, 18));
+    // 56 batches a macroblock: seven columns of batches, four rows, both windows
+    add_write(row[0], ADDR_SEARCH_RANGE, encode_range(0, 83, 14, 17));
     foreach (row[i]) begin
       row[i].temporal = i % 3;
       row[i].predictor = make_predictor(scene, 2, 24);

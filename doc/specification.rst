@@ -382,3 +382,18 @@ stays closed until its logic has left reset.
 
 Every functional register is a scan flop. An engine has twelve chains, and a top chain holds at most three engine chains and
 one top segment. Chains 0 to 31 are on ``clk`` and chain 32 on ``ring_clk``.
+
+ECO revision
+------------
+
+The ECO revision follows a chip floorplan change: the fill input budget rises from 45% to 52% of the period outside the
+block, and ``result_*`` moves to the east edge with an output budget of 50%. All other pins, the clock tree, the engine
+partition, the RTL and every latency stay as they are. The ECO is a script on the routed ``me_top`` database that changes
+only top-level cells, by sizing, buffering and moving, at most 4% of the top's instances, with no new flop and no changed
+clock cell. It has a sign-off configuration of its own, which keeps the common limits and adds the 52% fill and 50% result
+budgets, a frozen table against the base revision's routed database, and the 4% and clock-cell limits. The ECO netlist is
+proved equivalent to the frozen netlist.
+
+The base revision is built for it. The fill input registers sit at the west pins with no logic ahead of them, so that
+the base layout already meets 52% there, and the result output registers sit in the north-east corner of the east hub,
+within reach of both the north and the east edge.

@@ -10,6 +10,7 @@ module me_top_tb;
   localparam int SCENE_TEXTURE = 0;
   localparam int SCENE_FLAT = 1;
   localparam int SCENE_PERIODIC = 2;
+  localparam int SCENE_EDGES = 3;
   localparam int PLANE_WINDOW0 = 0;
   localparam int PLANE_WINDOW1 = 1;
   localparam int PLANE_CURRENT = 2;
@@ -160,6 +161,7 @@ module me_top_tb;
   bit shuffle_beats;
   bit junk_fields;
   bit hold_results_for_writes;
+  bit hold_results;
 
   // core side state
   int cycle;
@@ -175,6 +177,8 @@ module me_top_tb;
   int violations;
   bit failed;
   bit passed;
+  bit reset_held_off;
+  logic core_running;
   mb_plan fill_queue [$];
   mb_plan pred_queue [$];
   mb_plan base_queue [$];
@@ -309,6 +313,9 @@ module me_top_tb;
       return 8'(scene.flat_value);
     if (scene.kind == SCENE_PERIODIC)
       return 8'(scene.pattern[(x & 3) + 4 * (y & 1)]);
+    // black and white base pixels drive the half-sample filter past both clip limits
+    if (scene.kind == SCENE_EDGES && plane == PLANE_BASE)
+      return hash(scene.seed, x, y) % 2 == 1 ? 8'd255 : 8'd0;
     case (plane)
       PLANE_WINDOW0:
         return 8'(texture(scene.seed, x, y));
@@ -657,19 +664,22 @@ module me_top_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // in test_mode the block ignores rst_n, and so does the bench
+  assign core_running = rst_n || reset_held_off;
+
   always @(posedge ring_clk)
     ring_tick <= ring_tick + 1;
 
   always @(posedge clk) begin
     if (cycle > max_cycles)
       fail($sformatf("watchdog: more than %0d cycles", max_cycles));
-    if (!rst_n && cycle > 2 && (fill_ready || base_ready || pred_ready || result_valid))
+    if (!core_running && cycle > 2 && (fill_ready || base_ready || pred_ready || result_valid))
       fail("a ready or valid output is 1 in core reset");
   end
 
   // readiness rules of the interface, judged between edges where every transfer so far is counted
   always @(negedge clk) begin
-    if (rst_n && cycle > 2) begin
+    if (core_running && cycle > 2) begin
       if (base_ready && !model.base_waiting())
         fail("base_ready is 1 while no admitted macroblock waits for its base-layer block");
       if (pred_ready && model.predictors >= model.results + 2)
@@ -683,7 +693,7 @@ module me_top_tb;
 
   // core reset
 
-  always @(negedge rst_n) begin
+  always @(negedge rst_n) if (!reset_held_off) begin
     core_epoch++;
     model.reset();
     fill_queue.delete();
@@ -699,7 +709,7 @@ module me_top_tb;
       fail("a ready or valid output is still 1 after rst_n fell");
   end
 
-  always @(posedge rst_n) begin
+  always @(posedge rst_n) if (!reset_held_off) begin
     int epoch;
     epoch = core_epoch;
     release_cycle = cycle;
@@ -754,7 +764,7 @@ module me_top_tb;
     fill_data = beat.data;
     forever begin
       @(posedge clk);
-      transfer = core_epoch == epoch && rst_n && fill_ready;
+      transfer = core_epoch == epoch && core_running && fill_ready;
       if (transfer)
         fill_accepted(mb, beat);
       #(clock_period_ns * 0.1);
@@ -848,7 +858,7 @@ module me_top_tb;
     base_data = data;
     forever begin
       @(posedge clk);
-      transfer = core_epoch == epoch && rst_n && base_ready;
+      transfer = core_epoch == epoch && core_running && base_ready;
       if (transfer) begin
         model.base_beat(data);
         check_model();
@@ -908,7 +918,7 @@ module me_top_tb;
     pred_data = data;
     forever begin
       @(posedge clk);
-      transfer = core_epoch == epoch && rst_n && pred_ready;
+      transfer = core_epoch == epoch && core_running && pred_ready;
       if (transfer) begin
         pred_cycles.push_back(cycle);
         model.predictor(data);
@@ -987,7 +997,7 @@ module me_top_tb;
   always @(posedge clk) begin
     string blocker;
     int number;
-    if (rst_n && cycle > 2) begin
+    if (core_running && cycle > 2) begin
       if (result_valid) begin
         if (!offer_open) begin
           number = model.results;
@@ -1009,7 +1019,7 @@ module me_top_tb;
         fail("result_valid fell before the result was transferred");
       end
     end
-    if (hold_results_for_writes && config_writing)
+    if (hold_results || (hold_results_for_writes && config_writing))
       result_ready <= 1'b0;
     else if (result_stall_percent > 0)
       result_ready <= !random_percent(result_stall_percent);
@@ -1019,7 +1029,7 @@ module me_top_tb;
 
   // ring master: drives ring_in and checks every packet on ring_out
 
-  always @(negedge ring_rst_n) begin
+  always @(negedge ring_rst_n) if (!reset_held_off) begin
     for (int id = 0; id < RING_IDS; id++)
       if (ring_open[id]) begin
         ring_open[id] = 0;
@@ -1101,7 +1111,7 @@ module me_top_tb;
   endfunction
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n && !reset_held_off) begin
       if (ring_out_valid && ring_tick > 2)
         fail("ring_out_valid is 1 in ring reset");
     end else if (ring_tick > 2) begin
@@ -1178,6 +1188,7 @@ module me_top_tb;
     mb_plan row [$];
     logic [2:0] entries [LAYER_ENTRIES];
     int target;
+    int id;
     logic [31:0] range;
     range = encode_range(8, 31, 15, 16);
     entries = '{3'h3, 3'h3, 3'h3, 3'h7, 3'h7, 3'h7, 3'h5, 3'h6, 3'h4};
@@ -1237,6 +1248,42 @@ module me_top_tb;
       end
     end
     wait_results(6);
+
+    // pulses of both resets in test_mode, released one clk edge before test_mode falls
+    plan_row(row, 4, 0, 6, scene);
+    submit_row(row);
+    wait_results(8);
+    while (model.in_flight() == 0)
+      @(posedge clk);
+    test_mode = 1'b1;
+    reset_held_off = 1;
+    ring_acquire();
+    @(negedge ring_clk);
+    id = ring_request(RING_READ, ADDR_SEARCH_RANGE, 32'h0, EXPECT_RESPONSE);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #5.0;
+    $display("test_mode: resets pulsed with %0d macroblocks in flight and a ring read open", model.in_flight());
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #25.0;
+    @(posedge clk);
+    #(clock_period_ns * 0.4);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    @(posedge clk);
+    #(clock_period_ns * 0.3);
+    test_mode = 1'b0;
+    reset_held_off = 0;
+    ring_wait(id);
+    if (ring_status[id] != RING_OK || ring_data[id] != model.search_range)
+      fail($sformatf("ring read across the reset pulses in test_mode: status %0d data %08h", ring_status[id],
+                     ring_data[id]));
+    ring_lock = 0;
+    register_check(ADDR_SEARCH_RANGE);
+    register_check(ADDR_LAYER + 8'd7);
+    wait_results(12);
+    register_check(ADDR_STATUS);
   endtask
 
   task automatic test_reset_ring();
@@ -1379,6 +1426,28 @@ module me_top_tb;
         data[31:18] != 0)
       fail($sformatf("STATUS during traffic: status %0d data %08h, results %0d to %0d", status, data, results_seen,
                      model.results));
+
+    // STATUS is sampled once, when the core takes the request, so a result transferring before the ring takes
+    // the answer must not show in it
+    hold_results = 1;
+    while (!result_valid)
+      @(posedge clk);
+    results_seen = model.results;
+    ring_acquire();
+    @(negedge ring_clk);
+    id[0] = ring_request(RING_READ, ADDR_STATUS, 32'h0, EXPECT_RESPONSE);
+    repeat (3)
+      @(posedge ring_clk);
+    #20.0;
+    hold_results = 0;
+    ring_wait(id[0]);
+    ring_lock = 0;
+    if (model.results == results_seen)
+      fail("no result transferred while the STATUS read was open");
+    if (ring_status[id[0]] != RING_OK || int'(ring_data[id[0]][15:0]) != results_seen)
+      fail($sformatf("STATUS read across a result transfer: status %0d data %08h, expected %0d results",
+                     ring_status[id[0]], ring_data[id[0]], results_seen));
+
     wait_results(6);
     repeat (20)
       @(posedge clk);
@@ -1507,7 +1576,20 @@ module me_top_tb;
       end
       submit_row(row);
     end
-    wait_results(12);
+
+    // Three base-only macroblocks then one without candidates, so the round robin moves the base token to every
+    // engine in both macroblock slots. The base candidate is the only one, and its cost is the SAD.
+    scene = new_scene(SCENE_EDGES);
+    plan_row(row, 2, 0, 32, scene);
+    foreach (row[i]) begin
+      row[i].spatial = 1;
+      row[i].temporal = i % 4 == 3 ? 2 : 0;
+      row[i].current_source = CURRENT_BASE;
+      row[i].noise = 4 + 4 * (i % 4);
+      row[i].predictor = make_predictor(scene, 0, 12);
+    end
+    submit_row(row);
+    wait_results(44);
   endtask
 
   task automatic test_ties();
@@ -1678,6 +1760,8 @@ module me_top_tb;
     shuffle_beats = 0;
     junk_fields = 0;
     hold_results_for_writes = 0;
+    hold_results = 0;
+    reset_held_off = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

@@ -202,7 +202,8 @@ Predictors
 The ``n``-th predictor after reset belongs to the ``n``-th macroblock after reset. It may arrive before or after that
 macroblock's header. The block holds two predictors, so ``pred_ready`` is 1 while the predictor register of macroblock
 ``n`` is free, that is once the result of macroblock ``n - 2`` has transferred. An early predictor, such as the one of a
-row's first macroblock sent while the previous row is still searched, is held and never used for another macroblock.
+row's first macroblock sent while the previous row is still searched, is held and never used for another macroblock. ``pred_ready``
+comes from a register, so after a transfer it can fall for one cycle even when the next register is free.
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +344,10 @@ A ring packet is 48 bits, sent with ``ring_in_valid`` or ``ring_out_valid`` on `
 The block passes every packet that is not a request to node 5 on to ``ring_out`` one ring cycle later, unchanged. A
 request to node 5 is taken off the ring, which sends an empty cycle in its place, and its response is sent in the first
 empty cycle after the access completes, with the request's node and address. The block holds one request at a time. A
-request to node 5 that arrives while one is still open is answered at once with the busy status and not performed. While
-the core is in reset, or if it enters reset during the access, the response has the error status, and a write is not
-performed.
+request to node 5 that arrives while one is still open is answered at once with the busy status and not performed. The
+data field of a write's response, and of a busy or error response, is 0. If the core is in reset when the request reaches
+the core clock domain, the response has the error status and a write is not performed. A write that the core has
+performed is answered as done, even if a core reset follows, and that reset then returns the register to its reset value.
 
 Resets
 ------

@@ -49,3 +49,43 @@ first column.
      - 
      - 
      - 5 of 10 runs pass
+   * - E2 (``e2_engine_timing_rtl.rst``)
+     - ``me_engine``
+     - placement
+     - +22.6
+     - 0
+     - +5.3
+     -
+     - not routed
+     - 43,330
+     - 13,540 with macros
+   * - E3 (``e3_engine_routed.rst``)
+     - ``me_engine``
+     - detailed route, GDS
+     - +2.7
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 53,265
+     - 14,566 with macros
+   * - T2 (``t2_top_pipeline.rst``)
+     - ``me_top``
+     - placement
+     - -172.1
+     - -18,131
+     -
+     -
+     - not routed
+     - 42,845
+     -
+   * - B2 (``b2_bench_passes.rst``)
+     - ``me_top`` RTL
+     - testbench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 of 10 runs pass, 96.00

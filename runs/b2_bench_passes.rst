@@ -31,3 +31,13 @@ passed the control draw. Survivors of the first run and the answer to each:
    * - ``cost_track``: bit 16 of an 8x8 pair cost in a compare
      - no test: an 8x8 cost is at most 48,896, so bit 16 is set only for a masked pair, which cannot beat pair 0, which
        always holds a real cost; this is an argument, not a proof
+
+The second mutant run, on the strengthened bench, passed both draws::
+
+    PASS  mutants      2 of 2 items passed, 1138 s
+
+Survivors that remain, each a weakness of the bench that is still open: one bit of engine 6's base SAD (``sad_array``),
+``test_mode`` in the core reset synchronizer (the test-mode pulse of ``reset_core`` catches it only where every
+synchronizer is changed), bit 16 of an 8x8 pair cost (argued unreachable above), and in the control draw a tie-compare
+bit in ``merge``, the drop of a beat without a header and the clearing of a header flag on the fill bus in
+``fill_bcast``.

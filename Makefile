@@ -18,6 +18,7 @@ ENGINE_CONFIG := signoff/$(ENGINE).toml
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 CI_TARGETS := ci-engine
+ENGINE_EQUIV_STAGE := 6_final
 
 include tools/common.mk
 include $(filter-out tools/common.mk,$(sort $(wildcard tools/*.mk)))
@@ -33,17 +34,52 @@ $(1): $(2) FORCE
 endef
 
 $(eval $(call stamp,$(ENGINE_DIR)/synth.hash,$(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
-$(eval $(call stamp,$(ENGINE_DIR)/floorplan.hash,$(ENGINE_DIR)/1_synth.v $(ENGINE_SDC) flow/engine/floorplan.tcl flow/engine/pdn.tcl flow/engine/settings.tcl $(FLOW_COMMON) $(PNR_INPUTS),$(PNR_SETTINGS)))
-$(eval $(call stamp,$(ENGINE_DIR)/place.hash,$(ENGINE_DIR)/2_floorplan.odb $(ENGINE_SDC) flow/engine/place.tcl flow/engine/settings.tcl $(FLOW_COMMON) $(PNR_INPUTS),$(PNR_SETTINGS)))
+$(eval $(call stamp,$(ENGINE_DIR)/floorplan.hash,$(ENGINE_DIR)/1_synth.v $(ENGINE_SDC) flow/engine/floorplan.tcl flow/engine/pdn.tcl flow/engine/settings.tcl flow/common/load.tcl flow/common/scan.tcl $(PNR_INPUTS),$(PNR_SETTINGS)))
+$(eval $(call stamp,$(ENGINE_DIR)/place.hash,$(ENGINE_DIR)/2_floorplan.odb $(ENGINE_SDC) flow/engine/place.tcl flow/engine/settings.tcl $(filter-out flow/common/clock.tcl flow/common/congestion.tcl,$(FLOW_COMMON)) $(PNR_INPUTS),$(PNR_SETTINGS)))
+$(eval $(call stamp,$(ENGINE_DIR)/cts.hash,$(ENGINE_DIR)/3_place.odb $(ENGINE_SDC) flow/engine/cts.tcl flow/engine/settings.tcl flow/engine/settings_route.tcl $(FLOW_COMMON) $(PNR_INPUTS) $(ENGINE_LATE_HOOKS),$(PNR_SETTINGS) $(notdir $(FF_LIBS))))
+$(eval $(call stamp,$(ENGINE_DIR)/route.hash,$(ENGINE_DIR)/4_cts.odb $(ENGINE_SDC) flow/engine/route.tcl flow/engine/settings.tcl flow/engine/settings_route.tcl $(FLOW_COMMON) $(PNR_INPUTS) $(ENGINE_LATE_HOOKS),$(PNR_SETTINGS) $(notdir $(FF_LIBS))))
+$(eval $(call stamp,$(ENGINE_DIR)/final.hash,$(ENGINE_DIR)/5_2_route.odb $(ENGINE_SDC) flow/engine/final.tcl flow/engine/settings.tcl flow/engine/settings_route.tcl $(FLOW_COMMON) $(PNR_INPUTS) $(ENGINE_LATE_HOOKS),$(PNR_SETTINGS) $(notdir $(FF_LIBS))))
 
 FORCE:
 
-.PHONY: synth-engine floorplan-engine place-engine check-floorplan-engine slack-engine early-engine bench-engine \
+.PHONY: synth-engine floorplan-engine place-engine cts-engine route-engine final-engine gds-engine views-engine \
+	handoff-engine check-floorplan-engine slack-engine route-check-engine early-engine bench-engine signoff-engine \
 	images-engine ci-engine test clean-engine FORCE
 
 synth-engine: $(ENGINE_DIR)/1_synth.v
 floorplan-engine: $(ENGINE_DIR)/2_floorplan.odb
 place-engine: $(ENGINE_DIR)/3_place.odb
+cts-engine: $(ENGINE_DIR)/4_cts.odb
+route-engine: $(ENGINE_DIR)/5_2_route.odb
+final-engine: $(ENGINE_DIR)/6_final.odb
+gds-engine: $(ENGINE_DIR)/6_final.gds
+views-engine: $(ENGINE_VIEWS)/me_engine.lef $(ENGINE_VIEWS)/me_engine_ss.lib $(ENGINE_VIEWS)/me_engine_tt.lib \
+	$(ENGINE_VIEWS)/me_engine_ff.lib
+
+# layout stream: the platform's cell layouts read in place, the fakeram macros left as black boxes, since the
+# platform has no layout for them
+PYTHON_EXE ?= python3
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $< $@.new $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" "$(CELL_GDS)" 'fakeram.*' > $(ENGINE_DIR)/6_final.gds.log 2>&1 \
+	  || { tail -20 $(ENGINE_DIR)/6_final.gds.log; exit 1; }
+	mv $@.new $@
+
+# hand-off views
+ENGINE_HANDOFF := $(ENGINE_DIR)/handoff
+
+handoff-engine: $(ENGINE_DIR)/6_final.gds views-engine
+	@mkdir -p $(ENGINE_HANDOFF)
+	cp $(ENGINE_DIR)/6_final.gds $(ENGINE_HANDOFF)/me_engine.gds
+	cp $(ENGINE_DIR)/6_final.v $(ENGINE_HANDOFF)/me_engine.v
+	cp $(ENGINE_DIR)/6_final.spef $(ENGINE_HANDOFF)/me_engine.spef
+	cp $(ENGINE_DIR)/6_final.def $(ENGINE_HANDOFF)/me_engine.def
+	cp $(ENGINE_SDC) $(ENGINE_HANDOFF)/me_engine.sdc
+	cp $(ENGINE_VIEWS)/me_engine.lef $(ENGINE_VIEWS)/me_engine_ss.lib $(ENGINE_VIEWS)/me_engine_tt.lib \
+	  $(ENGINE_VIEWS)/me_engine_ff.lib $(ENGINE_HANDOFF)/
+	cd $(ENGINE_HANDOFF) && sha256sum me_engine.* > SHA256SUMS
 
 # floorplan and scan targets on the placed engine
 check-floorplan-engine: $(ENGINE_DIR)/3_place.odb
@@ -52,17 +88,36 @@ check-floorplan-engine: $(ENGINE_DIR)/3_place.odb
 	@grep -E '^(PASS|FAIL)|passed, ' $(ENGINE_DIR)/3_place.check.log
 	@tail -1 $(ENGINE_DIR)/3_place.check.log | grep -q ' 0 failed$$'
 
-# negative placed slack fails unless signoff/pending lists it under me_engine_placed_slack
-slack-engine: $(ENGINE_DIR)/3_place.odb
-	@wns=$$(awk '/^wns max/ {print $$3}' $(ENGINE_DIR)/3_place.rpt); \
-	echo "$(ENGINE) placed at SS: WNS $$wns ps"; \
+# negative slack fails unless signoff/pending lists it, placed under me_engine_placed_slack, routed under
+# me_engine_routed_slack (setup) and me_engine_routed_hold
+slack_check = wns=$$(awk '/^$(2)/ {print $$NF}' $(1)); \
+	echo "$(ENGINE) $(3): $$wns ps"; \
 	if awk -v wns="$$wns" 'BEGIN {exit !(wns == "" || wns < 0)}'; then \
-	  grep -qs '^me_engine_placed_slack ' signoff/pending || { echo "slack-engine: negative slack that signoff/pending does not list"; exit 1; }; \
+	  grep -qs '^$(4) ' signoff/pending || { echo "slack-engine: $(3) negative or missing, and signoff/pending does not list $(4)"; exit 1; }; \
 	fi
+
+slack-engine: $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/6_final.odb
+	@status=0; \
+	$(call slack_check,$(ENGINE_DIR)/3_place.rpt,wns max,placed setup WNS at SS,me_engine_placed_slack) || status=1; \
+	$(call slack_check,$(ENGINE_DIR)/6_final.rpt,setup ss,routed setup WNS at SS,me_engine_routed_slack) || status=1; \
+	$(call slack_check,$(ENGINE_DIR)/6_final.rpt,hold ss,routed hold WNS at SS,me_engine_routed_hold) || status=1; \
+	$(call slack_check,$(ENGINE_DIR)/6_final.rpt,hold ff,routed hold WNS at FF,me_engine_routed_hold) || status=1; \
+	exit $$status
+
+# router markers and unrouted nets fail unless signoff/pending lists them under me_engine_route
+route-check-engine: $(ENGINE_DIR)/6_final.odb
+	@grep -E '^(route_violations|unrouted_nets) ' $(ENGINE_DIR)/6_final.rpt
+	@awk '/^(route_violations|unrouted_nets) / && $$2 != 0 {bad = 1} END {exit bad}' $(ENGINE_DIR)/6_final.rpt \
+	  || grep -qs '^me_engine_route ' signoff/pending \
+	  || { echo "route-check-engine: router markers or unrouted nets that signoff/pending does not list"; exit 1; }
 
 # sign-off by the installed command
 bench-engine:
 	signoff run $(ENGINE_CONFIG) --only lock,design,bench
+
+# the whole sign-off of the routed engine, outside CI
+signoff-engine: $(ENGINE_DIR)/6_final.gds
+	signoff run $(ENGINE_CONFIG)
 
 early-engine: $(ENGINE_DIR)/3_place.odb
 	signoff run $(ENGINE_CONFIG) --early $(ENGINE_DIR)/3_place.def
@@ -74,8 +129,11 @@ images-engine: $(ENGINE_DIR)/3_place.odb
 # every step runs, and any failure fails the whole
 ci-engine:
 	@status=0; \
-	for step in bench-engine place-engine slack-engine early-engine equiv-engine check-floorplan-engine; do \
+	for step in bench-engine place-engine early-engine check-floorplan-engine final-engine slack-engine \
+	  route-check-engine equiv-engine; do \
+	  start=$$(date +%s); \
 	  $(MAKE) $$step || { echo "ci-engine: $$step failed"; status=1; }; \
+	  echo "ci-engine: $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$status
 

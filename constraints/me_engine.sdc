@@ -53,7 +53,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set top_share 0.75
 set_input_delay {*}$outside -max [expr {$top_share * $period}] $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+
+# The top's hop is never faster than its launch register and the repeaters of the spine, so it owes the engine
+# at least 5% of the functional period at the fast corner. Without that floor the input registers need about
+# 30 ps of hold cells at FF, which cost four times as much at SS, where the engine's 25% has no room for them.
+set top_least_share 0.05
+set_input_delay {*}$outside -min [expr {$top_least_share * 714}] $data_inputs
 set_output_delay {*}$outside -max [expr {$top_share * $period}] $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 

@@ -18,12 +18,17 @@ set_input_delay {*}$core_arrival -max [expr {$scan_share * $core_period}] $core_
 set_input_delay {*}$core_arrival -min 0 $core_scan_in
 set_output_delay {*}$core_arrival -max [expr {$scan_share * $core_period}] $core_scan_out
 set_output_delay {*}$core_arrival -min 0 $core_scan_out
-set_input_delay {*}$ring_arrival -max [expr {$scan_share * $ring_period}] [get_ports {scan_in[27]}]
-set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[27]}]
-set_output_delay {*}$ring_arrival -max [expr {$scan_share * $ring_period}] [get_ports {scan_out[27]}]
-set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[27]}]
+set_input_delay {*}$ring_arrival -max [expr {$scan_share * $ring_period}] $ring_scan_in
+set_input_delay {*}$ring_arrival -min 0 $ring_scan_in
+set_output_delay {*}$ring_arrival -max [expr {$scan_share * $ring_period}] $ring_scan_out
+set_output_delay {*}$ring_arrival -min 0 $ring_scan_out
 
 # engine scan inputs
 # With scan_en held at 0 every engine flop loads its functional input, so nothing that reaches an engine's scan
 # inputs is captured in this mode.
 set_false_path -to [get_pins {u_engine*/scan_in[*]}]
+
+# engine scan outputs
+# With scan_en held at 0 every top flop loads its functional input, so nothing that an engine's scan outputs carry
+# is captured in this mode.
+set_false_path -through [get_pins {u_engine*/scan_out[*]}]

@@ -52,10 +52,13 @@ set_input_delay {*}$ring_arrival -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_arrival -max [expr {0.50 * $ring_period}] [get_ports ring_out_*]
 set_output_delay {*}$ring_arrival -min 0 [get_ports ring_out_*]
 
-# scan chains, 27 on ring_clk and the others on clk
+# scan chains, the last on ring_clk and the others on clk
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set ring_scan_in [get_ports "scan_in\[$ring_chain\]"]
+set ring_scan_out [get_ports "scan_out\[$ring_chain\]"]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 27} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }

@@ -15,7 +15,7 @@ set_input_delay {*}$core_arrival -max [expr {0.50 * $core_period}] $core_scan_in
 set_input_delay {*}$core_arrival -min 0 $core_scan_in
 set_output_delay {*}$core_arrival -max [expr {0.50 * $core_period}] $core_scan_out
 set_output_delay {*}$core_arrival -min 0 $core_scan_out
-set_input_delay {*}$ring_arrival -max [expr {0.50 * $ring_period}] [get_ports {scan_in[27]}]
-set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[27]}]
-set_output_delay {*}$ring_arrival -max [expr {0.50 * $ring_period}] [get_ports {scan_out[27]}]
-set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[27]}]
+set_input_delay {*}$ring_arrival -max [expr {0.50 * $ring_period}] $ring_scan_in
+set_input_delay {*}$ring_arrival -min 0 $ring_scan_in
+set_output_delay {*}$ring_arrival -max [expr {0.50 * $ring_period}] $ring_scan_out
+set_output_delay {*}$ring_arrival -min 0 $ring_scan_out

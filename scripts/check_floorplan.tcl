@@ -297,9 +297,15 @@ foreach inst $cells {
     }
 }
 verdict scan_flops [expr {$plain_flops == 0}] "$scan_flops scan flops, $plain_flops plain flops left"
+set scan_chains 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+        incr scan_chains
+    }
+}
 set chained 0
 set longest 0
-set chains_ok 1
+set chains_ok [expr {$scan_chains > 0}]
 set details {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set in [$block findBTerm "scan_in\[$chain\]"]

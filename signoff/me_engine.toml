@@ -14,7 +14,8 @@ sdc = ["constraints/me_engine.sdc"]
 name = "shift"
 sdc = ["constraints/me_engine.sdc"]
 
-# port budgets: the top's spine hop takes 75% of the period, the engine 25% between pin and register
+# port budgets
+# Scan ports carry nothing in functional mode, so the top keeps only 10% of the period on them there.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -23,9 +24,11 @@ output_pct = [0, 10]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The top's spine hop takes at most 75% of the period, and on inputs at least 5% at the fast corner, which leaves the
+# engine 25% between pin and register.
 [[timing.port]]
 name = "*"
-input_pct = [0, 75]
+input_pct = [5, 75]
 output_pct = [0, 75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

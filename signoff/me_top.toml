@@ -6,7 +6,7 @@ design = "$design"
 [vars]
 design = "design.json"
 power_sources = "signoff/me_top.limits.toml"
-engine_views = "build/me_top/engine"
+engine_views = "build/me_engine/views"
 engine_gds = "build/me_engine/6_final.gds"
 top_build = "build/me_top"
 

@@ -1,6 +1,17 @@
+# With FAST_LIBS given, the session times two corners: ss for setup and hold, ff for hold.
 proc read_libraries {} {
+    if {![info exists ::env(FAST_LIBS)] || $::env(FAST_LIBS) eq ""} {
+        foreach lib $::env(LIBS) {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners ss ff
     foreach lib $::env(LIBS) {
-        read_liberty $lib
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner ff $lib
     }
 }
 

@@ -32,6 +32,7 @@ proc report_stage {name} {
     report_wns -digits 1 >> $file
     report_tns -digits 1 >> $file
     report_worst_slack -min -digits 1 >> $file
+    report_corner_slacks $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     report_failing_units $file
     report_checks -path_delay max -group_path_count 5 -format end >> $file
@@ -63,4 +64,49 @@ proc report_failing_units {file} {
         puts $out [format "  %-36s %6d %8.1f" $unit {*}$figures]
     }
     close $out
+}
+
+# worst setup and hold slack at each corner of the session
+proc worst_slack_at {corner delay} {
+    with_output_to_variable text {report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end}
+    set worst ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\S+\s+\(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)} $line -> slack]} {
+            set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+proc report_corner_slacks {file} {
+    set channel [open $file a]
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+        puts $channel "setup $corner [worst_slack_at $corner max]"
+        puts $channel "hold $corner [worst_slack_at $corner min]"
+    }
+    close $channel
+}
+
+# router markers left on the design, and signal nets with pins but no wire
+proc report_routing {file markers} {
+    set violations 0
+    set channel [open $markers]
+    while {[gets $channel line] >= 0} {
+        if {[string match "*violation type*" $line]} {
+            incr violations
+        }
+    }
+    close $channel
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    set channel [open $file a]
+    puts $channel "route_violations $violations"
+    puts $channel "unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]"
+    close $channel
 }

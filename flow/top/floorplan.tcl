@@ -23,7 +23,7 @@ set spine_height [expr {$spine_rows * $row_height}]
 set margin [expr {$margin_rows * $row_height}]
 
 set die_height [expr {2 * $engine_height + $spine_height + 2 * $margin}]
-set die_width [expr {$column_grid * round(4 * $die_height / $column_grid)}]
+set die_width [expr {$column_grid * round($outline_ratio * $die_height / $column_grid)}]
 set hub_width [expr {$column_grid * floor(($die_width - 2 * $margin - 4 * $engine_width - 3 * $channel) / 2 / $column_grid)}]
 if {$hub_width < 40} {
     error "floorplan: hubs of $hub_width um leave no room beside the engines"

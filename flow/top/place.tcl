@@ -2,6 +2,7 @@ source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/scan.tcl
 source flow/top/settings.tcl
+source flow/top/congestion.tcl
 read_stage $::env(OUT_DIR)/2_floorplan.odb $::env(SDC)
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
@@ -16,10 +17,10 @@ release_regions
 top_scan_stitch $core_scan_chains $engine_chains_per_top_chain $engine_scan_chains $scan_band
 
 # port buffers and electrical repair
-# Scan enable and test mode sit under case analysis in both modes, so their nets are buffered only when asked.
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports
+repair_design
+run_hook REPAIR
 detailed_placement
 
 # setup repair on the placement
@@ -35,4 +36,9 @@ report_stage 3_place
 save_stage 3_place
 write_verilog $::env(OUT_DIR)/3_place.v
 
-source flow/top/congestion.tcl
+# spine congestion
+# A global route of the placement gives the overflow and the wires that cross the spine. The placement is saved
+# before this, so no later stage starts from these routes.
+global_route -verbose -allow_congestion -congestion_report_file $::env(OUT_DIR)/3_place_congestion.rpt \
+    -guide_file $::env(OUT_DIR)/3_place.guide
+report_spine_crossings $::env(OUT_DIR)/3_place.guide $::env(OUT_DIR)/3_place_spine.rpt

@@ -62,6 +62,34 @@ proc port_registers {patterns} {
     lsort -unique $found
 }
 
+# Synthesis names registers by their unit and leaves the logic between them unnamed. A hub unit's region also takes
+# the logic that leads into its registers, which would otherwise be kept out of the hub and crowd the spine's mouth.
+proc with_logic {registers} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach inst $registers {
+        set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "D"} {
+                lappend pins $pin
+            }
+        }
+    }
+    set found $registers
+    if {![llength $pins]} {
+        return $found
+    }
+    foreach cell [get_fanin -to $pins -only_cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [info exists ::claimed($inst)]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || ![$master isCoreAutoPlaceable]} continue
+        set ::claimed($inst) 1
+        lappend found $inst
+    }
+    return $found
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { microns $value }] \
@@ -87,9 +115,9 @@ make_region core_reset [list [list [expr {$spine_middle - 10}] $spine_bottom [ex
     [expr {$spine_bottom + 10}]]] [insts_named {u_core_reset.*}]
 
 make_region west_hub [list [list $port_column_right $core_bottom $west_hub_right $core_top]] \
-    [insts_named {u_upsampler.* u_ring_ctrl.* u_layer_table.* u_ring_reset.*}]
+    [with_logic [insts_named {u_upsampler.* u_ring_ctrl.* u_layer_table.* u_ring_reset.*}]]
 make_region east_hub [list [list $east_hub_left $core_bottom $core_right $corner_bottom] \
-    [list $east_hub_left $corner_bottom $corner_left $core_top]] [insts_named {u_dispatch.*}]
+    [list $east_hub_left $corner_bottom $corner_left $core_top]] [with_logic [insts_named {u_dispatch.*}]]
 
 # The legalizer keeps every cell that joins no group out of the regions, so buffers and rebuilt logic that repairs
 # add to a hub unit would land outside its hub. The regions are dropped once global placement has put the units in

@@ -1,7 +1,10 @@
 # top scan segments
 # The RTL already links engine chains 3k to 3k + 2 behind scan_in[k]. Each top chain k gets a segment of the top's
-# own core flops between scan_in[k] and its first engine chain, drawn from the strip of the die over that engine's
-# column, and chain 27 holds the ring domain's flops alone. Chains invert at every SDFH stage.
+# own core flops between its last engine chain and scan_out[k], drawn from the strip of the die over that engine's
+# column, and the last chain holds the ring domain's flops alone. Chains invert at every SDFH stage.
+# The segment ends the chain because an engine's scan output is late in functional mode, where the engine keeps
+# most of the period for it, and the run from an outer column to the pins in the middle of the south edge would
+# not fit in what is left.
 proc domain_flops {clock_port} {
     set block [ord::get_db_block]
     set flops {}
@@ -26,35 +29,6 @@ proc segment_order {insts band} {
     lmap entry [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]] { lindex $entry 0 }
 }
 
-# the net that reaches the engine pin behind a port, through any buffers that placement put on the way
-proc engine_feed {net} {
-    while {1} {
-        set engine_pins {}
-        set cells {}
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} continue
-            if {[[[$term getInst] getMaster] isBlock]} {
-                lappend engine_pins $term
-            } else {
-                lappend cells [$term getInst]
-            }
-        }
-        if {[llength $engine_pins] == 1 && [llength $cells] == 0} {
-            return [list $net [lindex $engine_pins 0]]
-        }
-        if {[llength $engine_pins] > 0 || [llength $cells] != 1} {
-            error "scan: [$net getName] feeds [llength $engine_pins] engine pins and [llength $cells] cells"
-        }
-        set outputs {}
-        foreach term [[lindex $cells 0] getITerms] {
-            if {[$term isOutputSignal]} {
-                lappend outputs [$term getNet]
-            }
-        }
-        set net [lindex $outputs 0]
-    }
-}
-
 proc link_segment {net insts} {
     foreach inst $insts {
         [$inst findITerm SI] connect $net
@@ -67,15 +41,36 @@ proc top_scan_stitch {core_chains engine_chains_per_top_chain engine_chains band
     set block [ord::get_db_block]
     set band [expr {int($band * [$block getDbUnitsPerMicron])}]
 
-    # strips west to east, one for each core chain, given to chains by the column of their first engine chain
+    # The flop of each chain that drives its scan output stands nearest the scan pins, in the middle of the south
+    # edge, so that no chain ends with a run across half the die in functional mode. Synchronizer first stages
+    # never end a chain.
+    set engines 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            incr engines
+        }
+    }
+    set chains_per_engine [expr {$engine_chains / $engines}]
+    set pin_x [expr {[[$block getDieArea] xMin] + [[$block getDieArea] dx] / 2}]
+    set pin_y [[$block getDieArea] yMin]
+    set by_distance {}
+    foreach inst [domain_flops clk] {
+        if {[string match *_sync.* [$inst getName]]} continue
+        lassign [inst_center $inst] x y
+        lappend by_distance [list $inst [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+    set last_flops [lmap entry [lrange [lsort -integer -index 1 $by_distance] 0 [expr {$core_chains - 1}]] { lindex $entry 0 }]
+
+    # strips west to east, one for each core chain, given to chains by the column of their last engine chain
     set flops {}
     foreach inst [domain_flops clk] {
+        if {$inst in $last_flops} continue
         lappend flops [list $inst [lindex [inst_center $inst] 0]]
     }
     set flops [lmap entry [lsort -integer -index 1 $flops] { lindex $entry 0 }]
     set chains {}
     for {set chain 0} {$chain < $core_chains} {incr chain} {
-        set engine [expr {$chain * $engine_chains_per_top_chain / $engine_chains}]
+        set engine [expr {(($chain + 1) * $engine_chains_per_top_chain - 1) / $chains_per_engine}]
         lappend chains [list $chain [expr {$engine % 4}]]
     }
     set chains [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $chains]] { lindex $entry 0 }]
@@ -88,11 +83,13 @@ proc top_scan_stitch {core_chains engine_chains_per_top_chain engine_chains band
         set last [expr {($index + 1) * $total / $core_chains - 1}]
         incr index
         set segment [segment_order [lrange $flops $first $last] $band]
+        lappend segment [lindex $last_flops $chain]
 
-        # the segment goes between the port and the engine pin that the port fed
-        lassign [engine_feed [port_net "scan_in\[$chain\]"]] net engine_pin
-        $engine_pin disconnect
-        $engine_pin connect [link_segment $net $segment]
+        # the segment goes between the engine pin that fed the port and the port
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set net [$port getNet]
+        $port disconnect
+        $port connect [link_segment $net $segment]
         set longest [expr {max($longest, [llength $segment])}]
     }
 
@@ -107,5 +104,5 @@ proc top_scan_stitch {core_chains engine_chains_per_top_chain engine_chains band
     if {$tied ne "NULL"} {
         remove_dead_driver $tied
     }
-    puts "scan: $total core flops in $core_chains top segments of at most $longest, [llength $segment] ring flops in chain $chain"
+    puts "scan: [expr {$total + $core_chains}] core flops in $core_chains top segments of at most $longest, [llength $segment] ring flops in chain $chain"
 }

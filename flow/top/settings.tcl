@@ -1,10 +1,12 @@
 set top me_top
 
 # outline
+set outline_ratio 4.0
 set row_height 0.27
 set site_width 0.054
 set column_grid 0.432
 set channel 10.368
+set channel_limit 12.0
 set spine_rows 178
 set margin_rows 8
 
@@ -28,11 +30,12 @@ set mesh_offset 1.2
 set bump_pitch 40.0
 set pad_size 16.0
 
-# scan: 27 core chains of three engine chains and a top segment each, and the ring chain
-set core_scan_chains 27
+# scan: 32 core chains of three engine chains and a top segment each, and the ring chain
+set core_scan_chains 32
 set engine_chains_per_top_chain 3
-set engine_scan_chains 80
+set engine_scan_chains 96
 set scan_band [expr {10 * $row_height}]
+set scan_chain_limit 4000
 
 # placement
 set port_column_width 12.0

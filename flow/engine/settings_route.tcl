@@ -1,0 +1,18 @@
+# clock tree
+set clock_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set clock_macro_lead 60
+set clock_skew_aim 20
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set hold_margin 5
+
+# routing
+set clock_routing_layers M4-M6
+set routing_adjustment 0.10
+set antenna_diode ""
+set antenna_margin 10
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,46 @@
+source flow/common/load.tcl
+source flow/common/report.tcl
+source flow/top/settings.tcl
+source flow/top/settings_route.tcl
+source flow/top/congestion.tcl
+set ::clock_tree_built 1
+read_stage $::env(OUT_DIR)/4_cts.odb $::env(SDC)
+set_routing_layers -signal $routing_layers -clock $clock_layers
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# global route
+global_route -guide_file $::env(OUT_DIR)/5_1_grt.guide -congestion_iterations 50 \
+    -congestion_report_file $::env(OUT_DIR)/5_1_grt_congestion.rpt -verbose
+report_spine_crossings $::env(OUT_DIR)/5_1_grt.guide $::env(OUT_DIR)/5_1_grt_spine.rpt
+
+# repair on the global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_grt_congestion.rpt
+
+# antennas
+# The platform's technology has no antenna rules, so this finds nothing today. It stays so that a rule set that
+# gains them is repaired rather than passed by.
+if {[check_antennas -report_file $::env(OUT_DIR)/5_1_grt_antenna.rpt] > 0} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    global_connect
+}
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
+# detailed route
+lassign [split $routing_layers -] lowest highest
+detailed_route -output_drc $::env(OUT_DIR)/5_2_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest \
+    -verbose 1
+run_hook ROUTE
+check_antennas -report_file $::env(OUT_DIR)/5_2_route_antenna.rpt
+save_stage 5_2_route

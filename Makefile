@@ -81,12 +81,14 @@ handoff-engine: $(ENGINE_DIR)/6_final.gds views-engine
 	  $(ENGINE_VIEWS)/me_engine_ff.lib $(ENGINE_HANDOFF)/
 	cd $(ENGINE_HANDOFF) && sha256sum me_engine.* > SHA256SUMS
 
-# floorplan and scan targets on the placed engine
+# floorplan and scan targets on the placed engine; a miss fails unless signoff/pending lists me_engine_floorplan
 check-floorplan-engine: $(ENGINE_DIR)/3_place.odb
 	CHECK_DEF=$(ENGINE_DIR)/3_place.def CHECK_SETTINGS=flow/engine/settings.tcl CHECK_REPORT=$(ENGINE_DIR)/3_place.check.txt \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl > $(ENGINE_DIR)/3_place.check.log 2>&1 || true
 	@grep -E '^(PASS|FAIL)|passed, ' $(ENGINE_DIR)/3_place.check.log
-	@tail -1 $(ENGINE_DIR)/3_place.check.log | grep -q ' 0 failed$$'
+	@tail -1 $(ENGINE_DIR)/3_place.check.log | grep -q ' 0 failed$$' \
+	  || grep -qs '^me_engine_floorplan ' signoff/pending \
+	  || { echo "check-floorplan-engine: floorplan or scan targets missed, and signoff/pending does not list me_engine_floorplan"; exit 1; }
 
 # negative slack fails unless signoff/pending lists it, placed under me_engine_placed_slack, routed under
 # me_engine_routed_slack (setup) and me_engine_routed_hold

@@ -143,3 +143,15 @@ clean-engine:
 	rm -rf $(ENGINE_DIR)
 
 test: $(CI_TARGETS)
+
+# every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks; outside CI
+.PHONY: signoff handoff
+signoff:
+	@status=0; \
+	for step in signoff-engine signoff-top check-own; do \
+	  $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+handoff: handoff-engine handoff-top

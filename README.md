@@ -55,6 +55,7 @@ named in `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS merge
 | `make test` | the CI check: sign-off's lock, design and bench checks at both levels, the flow at full size as far as it goes, the early sign-off of each placed level, equivalence of the last netlist with the RTL, and the floorplan check |
 | `make place-engine`, `make place-top` | one level through placement; every stage saves its database under `build/LEVEL/` and reruns only when the content of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts |
+| `make handoff` | the hand-off views of both levels: GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC |
 
 `.ci/run` installs what the project uses and runs `make test`.
 

@@ -36,7 +36,11 @@ Levels and size
 The size parameter ``CANDIDATE_COLUMNS`` (``me_pkg``) is the number of adjacent candidates in a batch. A batch reads a row
 span of ``CANDIDATE_COLUMNS + 15`` pixels, which must lie within one 32-pixel read of four 8-pixel groups whose first
 column is a multiple of 4, and batches of one macroblock tile the range without overlap. The values that satisfy both are 4,
-8 and 12, and the block is built with 12.
+8 and 12, and the block is built with 12, the only value that gives 96 candidates in 32 cycles. At 12 the engine
+synthesizes to about 41,000 cells with 10,714 flops and routes at about 53,000 cells with its clock tree and repair
+buffers (runs E2 and E3), and the top to about 30,000 cells of its own (run T2). The planned engine size is corrected to
+these figures; the difference from the plan's 35,000 comes from the pipeline registers that the SAD and cost stages need at
+714 ps.
 
 Batches and candidates
 ----------------------

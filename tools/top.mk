@@ -237,7 +237,7 @@ SIGNOFF_JOBS ?= 8
 bench-top:
 	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 
-early-top: $(TOP_DIR)/3_place.odb
+early-top: $(TOP_DIR)/3_place.odb $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB_TT)
 	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/3_place.def
 
 # the whole sign-off of the routed top, outside CI; the engine's own must have run first

@@ -89,3 +89,13 @@ first column.
      -
      -
      - 10 of 10 runs pass, 96.00
+   * - T3 (``t3_clean_rebuild.rst``)
+     - both
+     - detailed route, GDS
+     - engine +2.6, top -269.6
+     - top -239,375
+     - engine +7.0, top +5.1 (FF)
+     - 0
+     - 0
+     - top 65,112
+     - top 180,327 with engines

@@ -18,12 +18,12 @@ Each figure names the run that gave it, and `runs/` holds the record of each run
 | target (specification) | limit | measured | state |
 |---|---|---|---|
 | core clock at SS, engine | 714 ps | setup +2.7 ps, hold +17.4 ps (SS) and +7.8 ps (FF) after routing (E3) | met in the flow; sign-off pending |
-| core clock at SS, top | 714 ps | setup -172.1 ps at placement (T2) | open |
+| core clock at SS, top | 714 ps | setup -137.5 ps at placement, -269.6 ps after routing; hold +5.1 ps at FF (T3) | open |
 | throughput | 96 candidates in 32 cycles | 96.00 at 56 batches a macroblock (B2) | met |
 | row change cost | measured, no limit | 482 cycles (B2) | recorded |
 | last window read to `result_valid` | 14 cycles | 8 in the engine plus at most 6 at the top, held by assertions (B2) | met |
-| clock insertion delay across the hierarchy | 650 ps | engine 208 to 230 ps at SS (E3); top tree not finished | open |
-| clock skew across the hierarchy | 120 ps | engine spread 21.7 ps at SS (E3); top not measured | open |
+| clock insertion delay across the hierarchy | 650 ps | engine 208 to 230 ps at SS (E3), top 224 to 237 ps to the engine pins (T3); flat script not yet run | open |
+| clock skew across the hierarchy | 120 ps | engine spread 21.7 ps (E3), 12.9 ps between engine pins (T3); flat script not yet run | open |
 | SLVT share | 28% of cells | engine 21.6% (E3), top 0% (T2) | met |
 | engine outline | 2:1 at 62% starting utilization | core 205.36 x 102.60 um, 62% at the floorplan (E2) | met |
 | top outline | 4:1, channels at most 12 um | die 1026.0 x 256.5 um, channels 10.31 um (T1) | met |

@@ -22,8 +22,8 @@ Each figure names the run that gave it, and `runs/` holds the record of each run
 | throughput | 96 candidates in 32 cycles | 96.00 at 56 batches a macroblock (B2) | met |
 | row change cost | measured, no limit | 482 cycles (B2) | recorded |
 | last window read to `result_valid` | 14 cycles | 8 in the engine plus at most 6 at the top, held by assertions (B2) | met |
-| clock insertion delay across the hierarchy | 650 ps | engine 208 to 230 ps at SS (E3), top 224 to 237 ps to the engine pins (T3); flat script not yet run | open |
-| clock skew across the hierarchy | 120 ps | engine spread 21.7 ps (E3), 12.9 ps between engine pins (T3); flat script not yet run | open |
+| clock insertion delay across the hierarchy | 650 ps | engine 208 to 230 ps at SS (E3), through the top 339 to 447 ps to the engine registers and 425 to 449 ps to the top's own (T3); flat script not yet run | open |
+| clock skew across the hierarchy | 120 ps | engine spread 21.7 ps (E3), 12.9 ps between engine pins, 107 ps over the engine registers through the top (T3); flat script not yet run | open |
 | SLVT share | 28% of cells | engine 21.6% (E3), top 0% (T2) | met |
 | engine outline | 2:1 at 62% starting utilization | core 205.36 x 102.60 um, 62% at the floorplan (E2) | met |
 | top outline | 4:1, channels at most 12 um | die 1026.0 x 256.5 um, channels 10.31 um (T1) | met |

@@ -55,7 +55,7 @@ define top_stamp_recipe
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-TOP_LATE_HOOKS := tools/top/tree.tcl tools/pnr_tree.tcl tools/pnr_route.tcl
+TOP_LATE_HOOKS := tools/top/tree.tcl tools/pnr_tree.tcl tools/pnr_route.tcl tools/top/repair.tcl
 
 $(TOP_DIR)/synth.hash: $(TOP_RTL) $(TOP_SDC_FILES) $(ENGINE_LIB_SS) $(ENGINE_LEF) $(SYNTH_INPUTS) FORCE
 	$(call top_stamp_recipe,$(SYNTH_SETTINGS) $(TOP_DONT_USE))
@@ -65,7 +65,7 @@ $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_SDC_FILES) $(ENGINE_LIB_SS
 	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_DONT_USE))
 
 $(TOP_DIR)/place.hash: $(TOP_DIR)/2_floorplan.odb $(TOP_SDC_FILES) flow/top/place.tcl flow/top/regions.tcl \
-  flow/top/scan.tcl flow/top/congestion.tcl $(TOP_FLOW) $(PNR_INPUTS) FORCE
+  flow/top/scan.tcl flow/top/congestion.tcl $(TOP_FLOW) $(PNR_INPUTS) tools/top/repair.tcl FORCE
 	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_DONT_USE))
 
 $(TOP_DIR)/cts.hash: $(TOP_DIR)/3_place.odb $(TOP_SDC_FILES) $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) flow/top/cts.tcl \
@@ -96,7 +96,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
 # Placement repairs setup at the slow corner; from the clock tree on, hold is repaired at the fast corner too.
 top_pnr_env = OUT_DIR=$(TOP_DIR) SDC=$(TOP_SDC) NETLIST=$(TOP_DIR)/1_synth.v \
   LIBS='$(SS_LIBS) $(ENGINE_LIB_SS)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(ENGINE_LEF)' DONT_USE='$(TOP_DONT_USE)' \
-  FLOW_HOOK_LOAD=tools/pnr_setup.tcl FLOW_HOOK_REPAIR=tools/pnr_repair.tcl
+  FLOW_HOOK_LOAD=tools/pnr_setup.tcl FLOW_HOOK_REPAIR=tools/top/repair.tcl
 top_late_env = $(top_pnr_env) FAST_LIBS='$(FF_LIBS) $(ENGINE_LIB_FF)' \
   ENGINE_LIB_SS=$(ENGINE_LIB_SS) ENGINE_LIB_FF=$(ENGINE_LIB_FF) \
   FLOW_HOOK_TREE=tools/top/tree.tcl FLOW_HOOK_ROUTE=tools/pnr_route.tcl
@@ -235,7 +235,7 @@ equiv-top: $(TOP_DIR)/6_final.odb
 # sign-off by the installed command
 SIGNOFF_JOBS ?= 8
 bench-top:
-	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/me_top.bench
 
 early-top: $(TOP_DIR)/3_place.odb $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB_TT)
 	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/3_place.def
@@ -253,7 +253,7 @@ images-top: $(TOP_DIR)/3_place.odb
 # Every step runs, and any failure fails the whole. Each step's wall time is printed.
 ci-top:
 	@status=0; \
-	for step in bench-top place-top early-top check-floorplan-top final-top slack-top route-check-top equiv-top; do \
+	for step in bench-top place-top early-top final-top check-floorplan-top slack-top route-check-top equiv-top; do \
 	  start=$$(date +%s); \
 	  $(MAKE) $$step || { echo "ci-top: $$step failed"; status=1; }; \
 	  echo "ci-top: $$step took $$(( $$(date +%s) - start )) s"; \

@@ -61,8 +61,8 @@ views-engine: $(ENGINE_VIEWS)/me_engine.lef $(ENGINE_VIEWS)/me_engine_ss.lib $(E
 PYTHON_EXE ?= python3
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
-$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.def scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py $< $@.new $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(ENGINE_DIR)/6_final.def $@.new $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" "$(CELL_GDS)" 'fakeram.*' > $(ENGINE_DIR)/6_final.gds.log 2>&1 \
 	  || { tail -20 $(ENGINE_DIR)/6_final.gds.log; exit 1; }
 	mv $@.new $@
@@ -79,7 +79,7 @@ handoff-engine: $(ENGINE_DIR)/6_final.gds views-engine
 	cp $(ENGINE_SDC) $(ENGINE_HANDOFF)/me_engine.sdc
 	cp $(ENGINE_VIEWS)/me_engine.lef $(ENGINE_VIEWS)/me_engine_ss.lib $(ENGINE_VIEWS)/me_engine_tt.lib \
 	  $(ENGINE_VIEWS)/me_engine_ff.lib $(ENGINE_HANDOFF)/
-	cd $(ENGINE_HANDOFF) && sha256sum me_engine.* > SHA256SUMS
+	cd $(ENGINE_HANDOFF) && sha256sum me_engine* > SHA256SUMS
 
 # floorplan and scan targets on the placed engine; a miss fails unless signoff/pending lists me_engine_floorplan
 check-floorplan-engine: $(ENGINE_DIR)/3_place.odb

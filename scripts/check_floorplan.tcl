@@ -259,7 +259,7 @@ proc next_flops {net} {
         set pin [[$term getMTerm] getName]
         if {$pin eq "SI"} {
             lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend found {*}[next_flops [$out getNet]]
@@ -276,7 +276,7 @@ proc reaches_port {net port} {
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
         set inst [$term getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} {
                     return 1

@@ -2,6 +2,8 @@
 # -D power_sources=build/me_top/power_sources.toml; without that the entry names the limits again, which adds nothing.
 include = ["signoff/me_top.limits.toml", "$power_sources"]
 design = "$design"
+# The top is read flat with eight engine layouts in its GDS, so its tools get three times their usual time.
+patience = 3
 
 [vars]
 design = "design.json"
@@ -95,17 +97,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in and stitched into its chains in the layout, ahead of the engine chains that the RTL already links"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "base_data[88]", "base_data[89]", "base_data[90]", "base_data[91]", "base_data[92]", "base_data[93]", "base_data[94]", "base_data[95]",
+  "base_data[96]", "base_data[97]", "base_data[98]", "base_data[99]", "base_data[100]", "base_data[101]", "base_data[102]", "base_data[103]",
+  "base_data[104]", "base_data[105]", "base_data[106]", "base_data[107]", "base_data[108]", "base_data[109]", "base_data[110]", "base_data[111]",
+  "base_data[112]", "base_data[113]", "base_data[114]", "base_data[115]", "base_data[116]", "base_data[117]", "base_data[118]", "base_data[119]",
+  "base_data[120]", "base_data[121]", "base_data[122]", "base_data[123]", "base_data[124]", "base_data[125]", "base_data[126]", "base_data[127]",
+  "pred_data[56]", "pred_data[57]", "pred_data[58]", "pred_data[59]", "pred_data[60]", "pred_data[61]", "pred_data[62]", "pred_data[63]",
+  "pred_data[64]", "pred_data[65]", "pred_data[66]", "pred_data[67]", "pred_data[68]", "pred_data[69]", "pred_data[70]", "pred_data[71]",
+  "pred_data[72]", "pred_data[73]", "pred_data[74]", "pred_data[75]", "pred_data[76]", "pred_data[77]", "pred_data[78]", "pred_data[79]",
+  "pred_data[80]", "pred_data[81]", "pred_data[82]", "pred_data[83]", "pred_data[84]", "pred_data[85]", "pred_data[86]", "pred_data[87]",
+  "pred_data[88]", "pred_data[89]", "pred_data[90]", "pred_data[91]", "pred_data[92]", "pred_data[93]", "pred_data[94]", "pred_data[95]"
+]
+reason = "the interface leaves bytes 11 to 15 of a base-layer beat and predictor bits 95 to 56 unused, and the RTL reads neither"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test mode holds both synchronizers' clears off and their outputs inactive throughout shift"
 
 [[crossing]]
 scheme = "synchroniser"

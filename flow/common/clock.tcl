@@ -54,10 +54,11 @@ proc clock_arrival_at {pin} {
     return ""
 }
 
-# Each macro pin gets a buffer of its own beside it, driven from the nearest net of the ungated tree that the
-# edge reaches at least lead before the registers' mean. The fakeram views ask for about 50 ps of hold at every
-# corner, so a macro clocked that much ahead of the registers that write it needs no hold buffers on its inputs,
-# and its read data, whose own delay is long, gains the same time.
+# Each macro pin gets a buffer of its own, driven from the nearest net of the ungated tree that the edge reaches
+# at least lead before the registers' mean. The fakeram views ask for about 50 ps of hold at every corner, so a
+# macro clocked ahead of the registers that write it needs fewer hold buffers on its inputs, and its read data,
+# whose own delay is long, gains the same time. The buffer stands beside the driver of that net, so that the net
+# gains only a pin and its registers keep their latency, and the buffer drives the long wire to the macro.
 proc attach_macro_clocks {detached clock master lead} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -101,16 +102,13 @@ proc attach_macro_clocks {detached clock master lead} {
             if {$d < $distance} {
                 set distance $d
                 set parent $net
+                set source $place
             }
         }
 
-        # the buffer stands just outside the macro's pin edge, level with the pin, for legalization to settle
-        set box [$inst getBBox]
-        set outside [expr {round(2.0 * $dbu)}]
-        set bx [expr {$x <= [$box xMin] ? [$box xMin] - $outside : [$box xMax] + $outside}]
         set name_stem "clkbuf_macro_[incr count]"
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name_stem]
-        $buffer setLocation $bx $y
+        $buffer setLocation {*}$source
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block "clknet_macro_$count"]
         $net setSigType CLOCK

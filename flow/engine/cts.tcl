@@ -6,6 +6,17 @@ source flow/engine/settings.tcl
 source flow/engine/settings_route.tcl
 read_stage $::env(OUT_DIR)/3_place.odb $::env(SDC)
 
+# The regions of the floorplan have held their registers through placement. They are dropped now, because the
+# clock and hold buffers to come would join the group of the cell that they drive and could be legalized outside
+# its region.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # clock tree
 # The platform's estimate for clock wires is for M2 and M3. The tree is routed on M5, whose resistance is under
 # half of that, so the tree would be built for far more wire delay than it gets.

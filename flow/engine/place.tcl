@@ -4,19 +4,9 @@ source flow/common/report.tcl
 source flow/common/flavours.tcl
 source flow/engine/settings.tcl
 read_stage $::env(OUT_DIR)/2_floorplan.odb $::env(SDC)
-set block [ord::get_db_block]
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
-
-# The regions of the floorplan have placed their registers. They are dropped now, because the buffers that repair
-# adds later join the group of the cell that they drive and may be legalized outside its region.
-foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-}
 
 # scan chains by location
 scan_stitch [llength [get_ports scan_in*]] scan_in scan_out [expr {10 * $row_height}]

@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/common/report.tcl
+source flow/common/flavours.tcl
 source flow/common/congestion.tcl
 source flow/engine/settings.tcl
 source flow/engine/settings_route.tcl
@@ -20,6 +21,11 @@ estimate_parasitics -global_routing
 repair_design
 run_hook REPAIR
 repair_timing -setup
+if {[cap_flavour SL L $fast_flavour_share]} {
+    set_dont_use {*_ASAP7_75t_SL}
+    estimate_parasitics -global_routing
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
@@ -41,5 +47,10 @@ report_stage 5_1_grt
 detailed_route -output_drc $::env(OUT_DIR)/5_2_route_drc.rpt -bottom_routing_layer [lindex [split $routing_layers -] 0] \
     -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1
 run_hook ROUTE
+
+# The routed repairs may take the fast flavour over its cap again. The flavours share their footprints and pins,
+# so cells with the most slack go back without new wiring.
+estimate_parasitics -global_routing
+cap_flavour SL L $fast_flavour_share
 check_antennas -report_file $::env(OUT_DIR)/5_2_route_antenna.rpt
 save_stage 5_2_route

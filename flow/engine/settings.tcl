@@ -9,7 +9,7 @@ set site_width 0.054
 set least_channel 5.0
 set macro_halo 1.08
 set mouth_depth 4.32
-set read_box_width 9.0
+set read_box_width 6.0
 set read_box_height 8.64
 set read_register_reach 20.0
 set pin_layer M5

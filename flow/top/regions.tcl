@@ -11,6 +11,8 @@ proc inst_box {name} {
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }
 }
 
+# A cell joins the first region that claims it, so port registers stay at their pins even where their unit has a
+# hub of its own.
 proc make_region {name boxes insts} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -20,10 +22,13 @@ proc make_region {name boxes insts} {
         odb::dbBox_create $region $left $bottom $right $top
     }
     set group [odb::dbGroup_create $region $name]
+    set count 0
     foreach inst $insts {
+        if {[$inst getGroup] ne "NULL"} continue
         $group addInst $inst
+        incr count
     }
-    puts "regions: $name holds [llength $insts] cells"
+    puts "regions: $name holds $count cells"
 }
 
 proc insts_named {patterns} {

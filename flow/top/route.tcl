@@ -19,6 +19,7 @@ report_spine_crossings $::env(OUT_DIR)/5_1_grt.guide $::env(OUT_DIR)/5_1_grt_spi
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
+run_hook REPAIR
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

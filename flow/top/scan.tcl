@@ -85,10 +85,13 @@ proc top_scan_stitch {core_chains engine_chains_per_top_chain engine_chains band
         set segment [segment_order [lrange $flops $first $last] $band]
         lappend segment [lindex $last_flops $chain]
 
-        # the segment goes between the engine pin that fed the port and the port
+        # The segment goes between the engine pin that fed the port and the port. The net left between the engine
+        # and the segment takes a name of its own, since a net named as a port bit would read as a second driver of
+        # that port in a written netlist.
         set port [$block findBTerm "scan_out\[$chain\]"]
         set net [$port getNet]
         $port disconnect
+        $net rename "scan_link_$chain"
         $port connect [link_segment $net $segment]
         set longest [expr {max($longest, [llength $segment])}]
     }

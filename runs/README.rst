@@ -99,3 +99,13 @@ first column.
      - 0
      - top 65,112
      - top 180,327 with engines
+   * - T4 (``t4_top_signoff.rst``)
+     - ``me_top``
+     - whole sign-off
+     - -50.2 (sign-off), -133.5 (flow)
+     - -1,797 (sign-off), -47,216 (flow)
+     - +1.4 (FF, flow)
+     - 0 (37 edges over the adjusted capacity)
+     - 0
+     - 69,219
+     - 180,802 with engines

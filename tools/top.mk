@@ -55,35 +55,37 @@ define top_stamp_recipe
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-TOP_LATE_HOOKS := tools/top/tree.tcl tools/pnr_tree.tcl tools/pnr_route.tcl tools/top/repair.tcl
+TOP_LATE_HOOKS := tools/top/tree.tcl tools/pnr_tree.tcl tools/pnr_route.tcl tools/top/repair.tcl tools/top/layers.tcl
 
 $(TOP_DIR)/synth.hash: $(TOP_RTL) $(TOP_SDC_FILES) $(ENGINE_LIB_SS) $(ENGINE_LEF) $(SYNTH_INPUTS) FORCE
 	$(call top_stamp_recipe,$(SYNTH_SETTINGS) $(TOP_DONT_USE))
 
 $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_SDC_FILES) $(ENGINE_LIB_SS) $(ENGINE_LEF) flow/top/floorplan.tcl \
   flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl $(TOP_FLOW) $(PNR_INPUTS) FORCE
-	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_DONT_USE))
+	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE))
 
 $(TOP_DIR)/place.hash: $(TOP_DIR)/2_floorplan.odb $(TOP_SDC_FILES) flow/top/place.tcl flow/top/regions.tcl \
-  flow/top/scan.tcl flow/top/congestion.tcl $(TOP_FLOW) $(PNR_INPUTS) tools/top/repair.tcl FORCE
-	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_DONT_USE))
+  flow/top/scan.tcl flow/top/congestion.tcl $(TOP_FLOW) $(PNR_INPUTS) tools/top/repair.tcl tools/top/layers.tcl FORCE
+	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE))
 
 $(TOP_DIR)/cts.hash: $(TOP_DIR)/3_place.odb $(TOP_SDC_FILES) $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) flow/top/cts.tcl \
   flow/top/clock.tcl $(TOP_LATE_FLOW) $(PNR_INPUTS) $(TOP_LATE_HOOKS) FORCE
-	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_DONT_USE) $(notdir $(FF_LIBS)))
+	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE) $(notdir $(FF_LIBS)))
 
 $(TOP_DIR)/route.hash: $(TOP_DIR)/4_cts.odb $(TOP_SDC_FILES) flow/top/route.tcl flow/top/congestion.tcl $(TOP_LATE_FLOW) \
   $(PNR_INPUTS) $(TOP_LATE_HOOKS) FORCE
-	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_DONT_USE) $(notdir $(FF_LIBS)))
+	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE) $(notdir $(FF_LIBS)))
 
 $(TOP_DIR)/final.hash: $(TOP_DIR)/5_2_route.odb $(TOP_SDC_FILES) flow/top/final.tcl flow/top/clock.tcl $(TOP_LATE_FLOW) \
   $(PNR_INPUTS) $(TOP_LATE_HOOKS) FORCE
-	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_DONT_USE) $(notdir $(FF_LIBS)))
+	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE) $(notdir $(FF_LIBS)))
 
 # synthesis
-# The reset synchronizers clear asynchronously, and DFFASRHQNx1 is the only flop of the platform that can. The top
-# takes no SLVT cell, so that the engines alone spend the specification's share of them.
-TOP_DONT_USE := $(filter-out DFFASRHQNx1_ASAP7_75t_*,$(DONT_USE)) *_ASAP7_75t_SL
+# The reset synchronizers clear asynchronously, and DFFASRHQNx1 is the only flop of the platform that can.
+TOP_DONT_USE := $(filter-out DFFASRHQNx1_ASAP7_75t_*,$(DONT_USE))
+
+# In the layout the scan flops stand, and repair may size them: a chain's SDFHx1 can't drive a hop along the spine.
+TOP_PNR_DONT_USE := $(filter-out SDF*_ASAP7_75t_*,$(TOP_DONT_USE)) SDFL*_ASAP7_75t_*
 
 $(TOP_DIR)/1_synth.v: private DONT_USE := $(TOP_DONT_USE)
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
@@ -95,8 +97,8 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
 # layout
 # Placement repairs setup at the slow corner; from the clock tree on, hold is repaired at the fast corner too.
 top_pnr_env = OUT_DIR=$(TOP_DIR) SDC=$(TOP_SDC) NETLIST=$(TOP_DIR)/1_synth.v \
-  LIBS='$(SS_LIBS) $(ENGINE_LIB_SS)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(ENGINE_LEF)' DONT_USE='$(TOP_DONT_USE)' \
-  FLOW_HOOK_LOAD=tools/pnr_setup.tcl FLOW_HOOK_REPAIR=tools/top/repair.tcl
+  LIBS='$(SS_LIBS) $(ENGINE_LIB_SS)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(ENGINE_LEF)' DONT_USE='$(TOP_PNR_DONT_USE)' \
+  FLOW_HOOK_LOAD=tools/pnr_setup.tcl FLOW_HOOK_REPAIR=tools/top/repair.tcl FLOW_HOOK_LONG_NETS=tools/top/layers.tcl
 top_late_env = $(top_pnr_env) FAST_LIBS='$(FF_LIBS) $(ENGINE_LIB_FF)' \
   ENGINE_LIB_SS=$(ENGINE_LIB_SS) ENGINE_LIB_FF=$(ENGINE_LIB_FF) \
   FLOW_HOOK_TREE=tools/top/tree.tcl FLOW_HOOK_ROUTE=tools/pnr_route.tcl

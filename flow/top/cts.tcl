@@ -1,11 +1,13 @@
 source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/clock.tcl
+source flow/common/flavours.tcl
 source flow/top/settings.tcl
 source flow/top/settings_route.tcl
 source flow/top/clock.tcl
 read_stage $::env(OUT_DIR)/3_place.odb $::env(SDC)
 set_routing_layers -signal $routing_layers -clock $clock_layers
+run_hook LONG_NETS
 
 # clock trees
 # The trees are built on the upper layers, whose resistance is far below the platform's estimate for clock wires.
@@ -28,6 +30,11 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 repair_timing -setup
+if {[cap_flavour SL L $fast_flavour_share]} {
+    set_dont_use {*_ASAP7_75t_SL}
+    estimate_parasitics -placement
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

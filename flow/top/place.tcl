@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/scan.tcl
+source flow/common/flavours.tcl
 source flow/top/settings.tcl
 source flow/top/congestion.tcl
 read_stage $::env(OUT_DIR)/2_floorplan.odb $::env(SDC)
@@ -12,6 +13,7 @@ source flow/top/scan.tcl
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 release_regions
+run_hook LONG_NETS
 
 # scan segments by location
 top_scan_stitch $core_scan_chains $engine_chains_per_top_chain $engine_scan_chains $scan_band
@@ -26,6 +28,11 @@ detailed_placement
 # setup repair on the placement
 estimate_parasitics -placement
 repair_timing -setup
+if {[cap_flavour SL L $fast_flavour_share]} {
+    set_dont_use {*_ASAP7_75t_SL}
+    estimate_parasitics -placement
+    repair_timing -setup
+}
 detailed_placement
 improve_placement
 check_placement

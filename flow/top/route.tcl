@@ -1,11 +1,13 @@
 source flow/common/load.tcl
 source flow/common/report.tcl
+source flow/common/flavours.tcl
 source flow/top/settings.tcl
 source flow/top/settings_route.tcl
 source flow/top/congestion.tcl
 set ::clock_tree_built 1
 read_stage $::env(OUT_DIR)/4_cts.odb $::env(SDC)
 set_routing_layers -signal $routing_layers -clock $clock_layers
+run_hook LONG_NETS
 foreach {layers adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -21,6 +23,11 @@ estimate_parasitics -global_routing
 repair_design
 run_hook REPAIR
 repair_timing -setup
+if {[cap_flavour SL L $fast_flavour_share]} {
+    set_dont_use {*_ASAP7_75t_SL}
+    estimate_parasitics -global_routing
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
@@ -43,5 +50,10 @@ lassign [split $routing_layers -] lowest highest
 detailed_route -output_drc $::env(OUT_DIR)/5_2_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest \
     -verbose 1
 run_hook ROUTE
+
+# The routed repairs may take the fast flavour over its cap again. The flavours share their footprints and pins,
+# so cells with the most slack go back without new wiring.
+estimate_parasitics -global_routing
+cap_flavour SL L $fast_flavour_share
 check_antennas -report_file $::env(OUT_DIR)/5_2_route_antenna.rpt
 save_stage 5_2_route

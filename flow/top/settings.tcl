@@ -42,5 +42,7 @@ set port_column_width 12.0
 set corner_size 40.0
 set hub_gap 5.0
 set place_density 0.60
+# SLVT share held a point under the specification's cap
+set fast_flavour_share 0.27
 set routing_layers M2-M7
 set clock_layers M4-M7

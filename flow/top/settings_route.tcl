@@ -18,7 +18,7 @@ set antenna_margin 10
 # Most of the top's rows hold no logic, so the widest cells fill them first, which keeps the count of fill cells
 # about ten times lower than with the narrow fillers alone.
 set fill_cells {}
-foreach flavour {L R} {
+foreach flavour {L R SL} {
     foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${size}_ASAP7_75t_$flavour
     }

@@ -55,17 +55,18 @@ define top_stamp_recipe
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-TOP_LATE_HOOKS := tools/top/tree.tcl tools/pnr_tree.tcl tools/pnr_route.tcl tools/top/repair.tcl tools/top/layers.tcl
+TOP_HOOKS := tools/top/setup.tcl tools/top/repair.tcl tools/top/layers.tcl
+TOP_LATE_HOOKS := tools/top/tree.tcl tools/pnr_tree.tcl tools/pnr_route.tcl $(TOP_HOOKS)
 
 $(TOP_DIR)/synth.hash: $(TOP_RTL) $(TOP_SDC_FILES) $(ENGINE_LIB_SS) $(ENGINE_LEF) $(SYNTH_INPUTS) FORCE
 	$(call top_stamp_recipe,$(SYNTH_SETTINGS) $(TOP_DONT_USE))
 
 $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_SDC_FILES) $(ENGINE_LIB_SS) $(ENGINE_LEF) flow/top/floorplan.tcl \
-  flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl $(TOP_FLOW) $(PNR_INPUTS) FORCE
+  flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl $(TOP_FLOW) $(PNR_INPUTS) $(TOP_HOOKS) FORCE
 	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE))
 
 $(TOP_DIR)/place.hash: $(TOP_DIR)/2_floorplan.odb $(TOP_SDC_FILES) flow/top/place.tcl flow/top/regions.tcl \
-  flow/top/scan.tcl flow/top/congestion.tcl $(TOP_FLOW) $(PNR_INPUTS) tools/top/repair.tcl tools/top/layers.tcl FORCE
+  flow/top/scan.tcl flow/top/congestion.tcl $(TOP_FLOW) $(PNR_INPUTS) $(TOP_HOOKS) FORCE
 	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE))
 
 $(TOP_DIR)/cts.hash: $(TOP_DIR)/3_place.odb $(TOP_SDC_FILES) $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) flow/top/cts.tcl \
@@ -98,7 +99,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
 # Placement repairs setup at the slow corner; from the clock tree on, hold is repaired at the fast corner too.
 top_pnr_env = OUT_DIR=$(TOP_DIR) SDC=$(TOP_SDC) NETLIST=$(TOP_DIR)/1_synth.v \
   LIBS='$(SS_LIBS) $(ENGINE_LIB_SS)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(ENGINE_LEF)' DONT_USE='$(TOP_PNR_DONT_USE)' \
-  FLOW_HOOK_LOAD=tools/pnr_setup.tcl FLOW_HOOK_REPAIR=tools/top/repair.tcl FLOW_HOOK_LONG_NETS=tools/top/layers.tcl
+  FLOW_HOOK_LOAD=tools/top/setup.tcl FLOW_HOOK_REPAIR=tools/top/repair.tcl FLOW_HOOK_LONG_NETS=tools/top/layers.tcl
 top_late_env = $(top_pnr_env) FAST_LIBS='$(FF_LIBS) $(ENGINE_LIB_FF)' \
   ENGINE_LIB_SS=$(ENGINE_LIB_SS) ENGINE_LIB_FF=$(ENGINE_LIB_FF) \
   FLOW_HOOK_TREE=tools/top/tree.tcl FLOW_HOOK_ROUTE=tools/pnr_route.tcl

@@ -1,0 +1,7 @@
+source tools/pnr_setup.tcl
+
+# The sign-off command times the top by the libraries' tables on extracted wires, with no term for switching
+# neighbours. Under the default aim the top's repairs paid for that term twice over: its hold repair left about
+# 40 ps too much delay at the fast corner on the predictor inputs, which cost them over 100 ps of setup at the slow
+# corner. The top aims at table timing, with the ports' growth kept.
+set_signoff_aim -share 1.01 -early 1 -coupling 1 -stacks 0 -ports 1

@@ -1719,6 +1719,9 @@ module me_top_tb;
   // main sequence
 
   initial begin : main
+    // The design's assertions hold from the first reset on. A gate-level run starts from random register states,
+    // in which the engines' reset registers can read released before the reset reaches them.
+    $assertoff;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -1787,6 +1790,7 @@ module me_top_tb;
     core_reset_release(4);
     repeat (4)
       @(posedge clk);
+    $asserton;
 
     case (test_name)
       "workload": test_workload();

@@ -241,7 +241,7 @@ bench-top:
 	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/me_top.bench
 
 early-top: $(TOP_DIR)/3_place.odb $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB_TT)
-	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/3_place.def
+	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/me_top.early
 
 # the whole sign-off of the routed top, outside CI; the engine's own must have run first
 signoff-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/power_sources.toml

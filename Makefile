@@ -115,14 +115,14 @@ route-check-engine: $(ENGINE_DIR)/6_final.odb
 
 # sign-off by the installed command
 bench-engine:
-	signoff run $(ENGINE_CONFIG) --only lock,design,bench
+	signoff run $(ENGINE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/me_engine.bench
 
 # the whole sign-off of the routed engine, outside CI
 signoff-engine: $(ENGINE_DIR)/6_final.gds
 	signoff run $(ENGINE_CONFIG)
 
 early-engine: $(ENGINE_DIR)/3_place.odb
-	signoff run $(ENGINE_CONFIG) --early $(ENGINE_DIR)/3_place.def
+	signoff run $(ENGINE_CONFIG) --early $(ENGINE_DIR)/3_place.def --out $(BUILD)/signoff/me_engine.early
 
 images-engine: $(ENGINE_DIR)/3_place.odb
 	IMAGE_DEF=$(ENGINE_DIR)/3_place.def IMAGE_STEM=$(ENGINE_DIR)/3_place QT_QPA_PLATFORM=offscreen \

@@ -118,8 +118,9 @@ if {$hold < 0} {
 
 # clock latency at every register
 # Late arrivals give the insertion delay and early ones the other end of the skew, both derated, from the
-# clock port through its driving cell. Flops are grouped by the engine that holds them. The fakeram views model
-# no register, so the memories' clock pins are not among them.
+# clock port through its driving cell. Clock pins are grouped by the engine that holds them. The fakeram views
+# declare their clock pins as register clocks, so the memories count among them, and the limits are held over
+# all of them. The figures of the flip-flops alone are printed beside them.
 set clock [get_clocks $clock_name]
 set rise [lindex [$clock waveform] 0]
 
@@ -168,6 +169,11 @@ foreach pin [all_registers -clock $clock_name -rise_clock $clock_name -edge_trig
     set owner [lindex [split $name /] 0]
     widen [expr {$owner in $block_names ? $owner : $top}] $late $early $name
     widen flops $late $early $name
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+        widen memories $late $early $name
+    } else {
+        widen flipflops $late $early $name
+    }
 }
 if {$unclocked} {
     fail "$unclocked register clock pins have no propagated $clock_name arrival"
@@ -194,6 +200,12 @@ if {![info exists count(flops)]} {
     lassign [latency_line flops] first insertion skew late_pin early_pin
     puts "flat: all $count(flops) flops on $clock_name: insertion delay $first to $insertion ps, skew $skew ps"
     puts "flat:   latest $late_pin, earliest $early_pin"
+    foreach group {flipflops memories} {
+        if {[info exists count($group)]} {
+            lassign [latency_line $group] first last spread
+            puts "flat: $count($group) $group alone: insertion delay $first to $last ps, skew $spread ps"
+        }
+    }
     if {$insertion > $latency_limit} {
         fail "insertion delay $insertion ps, over $latency_limit ps"
     }

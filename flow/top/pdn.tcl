@@ -13,8 +13,8 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
-# wider cut pitches than pdngen picks, for the V7 and V8 spacing rules
+# wider cut pitches than pdngen picks, for the V6, V7 and V8 spacing rules
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

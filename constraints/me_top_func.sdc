@@ -27,7 +27,7 @@ set_output_delay {*}$ring_arrival -min 0 $ring_scan_out
 # With scan_en held at 0 every engine flop loads its functional input, so nothing that reaches an engine's scan
 # inputs is captured in this mode. Only setup is cut: hold is kept, so that the layout repairs in this mode the
 # hold that the same links need in shift, which the layout does not time.
-set_false_path -setup -to [get_pins {u_engine*/scan_in[*]}]
+set_false_path -setup -through [get_pins {u_engine*/scan_in[*]}]
 
 # engine scan outputs
 # With scan_en held at 0 every top flop loads its functional input, so nothing that an engine's scan outputs carry

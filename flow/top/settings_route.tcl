@@ -7,7 +7,9 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_skew_aim 20
 set clock_cluster_size 48
 set clock_cluster_diameter 60
-set hold_margin 5
+# The layout's timing matches sign-off's at FF to a fraction of a picosecond, and the predictor inputs have no slack
+# between setup at SS and hold at FF to spare for a wider hold margin.
+set hold_margin 2
 
 # routing
 # Capacity held back from the global router for the detailed one: more on the lower layers, which give the pins

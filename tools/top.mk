@@ -56,7 +56,7 @@ define top_stamp_recipe
 endef
 
 TOP_HOOKS := tools/top/setup.tcl tools/top/repair.tcl tools/top/layers.tcl
-TOP_LATE_HOOKS := tools/top/tree.tcl tools/pnr_tree.tcl tools/pnr_route.tcl $(TOP_HOOKS)
+TOP_LATE_HOOKS := tools/top/tree.tcl tools/pnr_tree.tcl tools/top/route.tcl $(TOP_HOOKS)
 
 $(TOP_DIR)/synth.hash: $(TOP_RTL) $(TOP_SDC_FILES) $(ENGINE_LIB_SS) $(ENGINE_LEF) $(SYNTH_INPUTS) FORCE
 	$(call top_stamp_recipe,$(SYNTH_SETTINGS) $(TOP_DONT_USE))
@@ -102,7 +102,7 @@ top_pnr_env = OUT_DIR=$(TOP_DIR) SDC=$(TOP_SDC) NETLIST=$(TOP_DIR)/1_synth.v \
   FLOW_HOOK_LOAD=tools/top/setup.tcl FLOW_HOOK_REPAIR=tools/top/repair.tcl FLOW_HOOK_LONG_NETS=tools/top/layers.tcl
 top_late_env = $(top_pnr_env) FAST_LIBS='$(FF_LIBS) $(ENGINE_LIB_FF)' \
   ENGINE_LIB_SS=$(ENGINE_LIB_SS) ENGINE_LIB_FF=$(ENGINE_LIB_FF) \
-  FLOW_HOOK_TREE=tools/top/tree.tcl FLOW_HOOK_ROUTE=tools/pnr_route.tcl
+  FLOW_HOOK_TREE=tools/top/tree.tcl FLOW_HOOK_ROUTE=tools/top/route.tcl
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.hash
 	@echo "floorplan of $(TOP)"

@@ -54,7 +54,7 @@ proc scan_loads {net port} {
         set pin [[$term getMTerm] getName]
         if {([string match SDFH* [$master getName]] && $pin eq "SI") || ([$master isBlock] && [string match scan_in* $pin])} {
             lappend found $term
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lassign [scan_loads [$out getNet] $port] more more_ends

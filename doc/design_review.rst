@@ -140,3 +140,31 @@ Second set of cases
      - Each macroblock captures its layer entry and the range when its header is accepted. Writes affect later macroblocks
        only.
      - ``cfg_write``
+
+Cases found in layout and sign-off
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The engine's skew budget of 40 ps and the 30 ps between engine pins allow a nominal spread of 70 ps. At 550 ps of
+       insertion the 5% derates add about 50 ps to it, which is 121.5 ps against the 120 ps limit across the hierarchy.
+     - low
+     - The two budgets are not used up together. The flat timing script holds the whole hierarchy to the limit.
+     - ``make check-flat-timing``
+   * - 18
+     - At FF the mean clock arrival that the predictor budget counts from and a predictor input register lie up to 52 ps
+       apart with derates, so each predictor input needs about 68 ps of delay against hold at FF. Buffers that give it
+       take about 150 ps at SS, of the 250 ps that the port's 65% budget leaves inside the block.
+     - high
+     - The top's layout aims at the table timing that sign-off uses, so that its hold repair adds no more delay than
+       sign-off asks for, and keeps a hold margin of 2 ps. At T7, with a margin of 5 ps, 12 predictor inputs missed
+       setup by up to 15.4 ps and hold by up to 3.8 ps. Since T8 they meet both, with a few picoseconds to spare.
+     - sign-off ``slack``, runs T7 to T9

@@ -387,6 +387,170 @@ stays closed until its logic has left reset.
 Every functional register is a scan flop. An engine has twelve chains, and a top chain holds at most three engine chains and
 one top segment. Chains 0 to 31 are on ``clk`` and chain 32 on ``ring_clk``.
 
+Floorplans and clock trees
+--------------------------
+
+The engine's outline follows from its synthesized area, and the top's from the engine's outline. M1 carries the cell
+pins and rails at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - figure
+     - ``me_engine``
+     - ``me_top``
+   * - die
+     - 206.442 x 103.680 um
+     - 1038.960 x 259.740 um
+   * - core
+     - 205.362 x 102.600 um, from (0.540, 0.540) to (205.902, 103.140)
+     - 1034.640 x 255.420 um, from (2.160, 2.160) to (1036.800, 257.580)
+   * - blocks
+     - eight ``fakeram_256x64`` and one ``fakeram7_128x64`` in one row at y 0.576 um, R0 or MY
+     - ``u_engine0`` to ``u_engine3`` at y 2.160 um in R0, ``u_engine4`` to ``u_engine7`` at y 153.900 um in MX
+   * - channels
+     - 12.150 um between two pin edges, 6.282 um at the block buffer, at least 5 um
+     - 10.422 um between engines, at most 12 um
+   * - keep-outs
+     - no rows within 1.080 um of a macro, soft blockage over each channel to 4.320 um above the macros
+     - no rows within 5.184 um (half a channel) of an engine's side or 1.080 um of its north or south edge
+   * - routing
+     - signals M2 to M6, clock M4 to M6
+     - signals M2 to M7, clock and nets of 70 um or more M4 to M7
+   * - power grid
+     - M1 and M2 rails, M5 straps 0.120 um at 2.160 um, M6 straps 0.288 um at 4.320 um
+     - M7 straps 0.544 um at 10.800 um, M8 and M9 straps 1.600 um at 8.000 um, bumps every 40 um
+
+Engine floorplan
+~~~~~~~~~~~~~~~~
+
+The engine's core area is its synthesized cell area, with every flop counted at the size of the scan flop that replaces
+it, plus 5,979 um2 of macros, divided by 0.62. The width is the square root of twice that area, rounded up to the
+0.054 um site, and the height is the nearest whole number of 0.27 um rows to half the width. The netlist of run E2 gives
+3,803 sites by 380 rows, and the die adds two rows on every side.
+
+The macros stand in one row along the south edge, opposite the pins, so that the logic fills the band of about 56 um
+between their channel mouths and the north edge. From west to east they are window 0 banks 0 to 3, the block buffer and
+window 1 banks 0 to 3. A macro has its signal pins on M4 along one 42 um side (139 on a ``fakeram_256x64``), the west
+side in R0 and the east side in MY. Banks 0 and 2 are placed MY and banks 1 and 3 R0, so each pair of banks faces across
+a shared channel, the block buffer faces the back of window 0 bank 3 across a channel of its own, and the other backs
+abut. The soft blockage keeps the placer out of each channel and its mouth, so every wire of a pin edge runs north along
+its channel on M3 or M5. A channel of 5 um gives one edge's 139 wires 242 vertical tracks, and a shared channel serves
+two edges, so the 54.882 um that the row leaves is split into nine units, two for each shared channel, rounded down to
+the site, and the rest for the block buffer's channel.
+
+The 64 read registers of each bank are held during placement to a box just north of the blockage, 8.64 um (32 rows)
+tall, reaching 6 um into the bank's own half of the channel and 2 um over the bank. Its farthest corner lies
+6 + 4.32 + 8.64 = 18.96 um from the pin edge and the bank's north edge, so the floorplan check allows a read register at
+most 20 um from them. From west to east the north edge holds, on M5, the fill pins (3% to 40% of the width), the reset
+and test pins (43% to 57%), batches and credit returns (59% to 68%), predictors and releases (69% to 78%) and returns
+(79% to 97%), with ``clk`` at its middle. Every input register is held to a band 3.24 um (12 rows) deep under its pins.
+These regions are dropped before the clock tree. The M5 straps also cross the macros to their M4 supply pins, and the M6
+straps are the engine's supply pins.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top's height is two engines, the spine and a margin of eight rows at each edge, 2 x 103.680 + 48.060 + 2 x
+2.160 = 259.740 um, and its width is four times that. Engines are placed on a 0.432 um grid, the least common step of
+the 0.054 um site and the 0.048 um M5 pitch, so that their rows and pins fall on the top's. Four engines and three
+channels of 10.368 um take 856.872 um of the core, and each hub gets half of the rest, rounded down to the grid,
+88.560 um. The engine origins rounded to the grid leave channels of 10.422 um and an east hub of 89.046 um. The engine
+pins face the spine, which is 178 rows (48.060 um) tall. Its buses run east and west on M4 and M6, which give 1,751
+tracks across it, and the widest cut, with the fill bus, batches, predictors, releases, credit returns and both merge
+lanes, takes under half of them.
+
+Fill and base pins take the west edge on M4, and the other pins are on M5. Predictor and result pins take the north edge
+above the east hub, ring pins the south edge under the west hub, and clocks, resets and test pins the south edge under
+the middle channel (x 514.026 to 524.448 um), so that ``clk`` enters at the middle of the south edge. During global
+placement, regions hold the fill and base input registers, which have no logic ahead of them, to a column 12 um wide
+along the west edge, and the predictor and result registers to a 40 um square in the north-east corner, in reach of the
+north and east edges. The west hub holds the upsampler, ring controller, layer table and ring reset, the east hub the
+dispatcher, each with the logic ahead of its registers and 5 um clear of the engines. The core reset synchronizer is
+held to a 20 x 10 um box at the middle of the spine's south side. The regions are dropped after global placement. Every
+net whose pins then span 70 um or more in x and y together, a third of the 216.8 um column pitch, is held to M4 to M7,
+again at the clock tree and routing, because the estimate for M2 and M3 costs four to seven times the delay of the upper
+layers.
+
+The rails rise directly to the M7 straps, which also cross every engine and join its M6 straps. The M8 and M9 straps
+form a mesh under the bumps, and the M9 straps are the top's supply pins. Each rail has a bump every 40 um in both
+directions, VSS 20 um from VDD, and sign-off feeds each bump at its rail's M9 straps under the 16 um pad. The static
+drop limit of 2.5% is shared out as 0.8% in the engine and 1.7% at the top, because the drops of the levels add.
+
+Clock trees
+~~~~~~~~~~~
+
+The flat timing check measures the core clock across both levels' routed netlists at SS, with the 5% derates on cells
+and wires, from the ``clk`` port through its driving cell to every flop on ``clk``. Insertion delay is the latest late
+arrival, and skew is that less the earliest early arrival, with no credit for the path that two flops share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget, nominal at SS
+     - engine
+     - top
+     - limit
+   * - insertion delay
+     - 270 ps from the engine's ``clk`` pin
+     - 280 ps to the engine pins
+     - 650 ps
+   * - skew
+     - 40 ps
+     - 30 ps between engine pins, 20 ps between a top register and the latest engine register
+     - 120 ps
+
+The insertion budgets add to 550 ps, or 578 ps with the late derate, which leaves 72 ps for the driving cell and for the
+difference between estimated and extracted clock wires. The derates add 5% of the latest and of the earliest arrival to
+the skew, about 50 ps at these delays, so at 550 ps the nominal spread over all flops may be 68 ps. The engine and pin
+budgets together allow 70 ps, or 121.5 ps derated, so they cannot all be used up at once, and the flat check holds the
+hierarchy to the limit. The top's registers are levelled with the late end of the engine registers, not with the engine
+pins, which are earlier by the engine's tree. The setup and hold uncertainties, 20 ps and 8 ps in every mode, come on
+top of the propagated clocks, and no skew is taken out of them. Port delays are set against the mean clock arrival at
+the level's registers, so insertion delay takes nothing from the port budgets.
+
+The engine's tree is built from ``clk`` at the middle of the north edge with ``BUFx4`` to ``BUFx16f`` (root
+``BUFx16f``), clusters of at most 24 flops within 30 um and a skew bound of 20 ps. Clock gates are leaves of the tree,
+so they get the clock no earlier than the registers that drive their enables. The nine macro clock pins are taken off
+the net while the tree is built. Each then gets a ``BUFx8`` of its own beside the driver of the nearest ungated tree net
+whose edge arrives at least 80 ps ahead of the registers' mean, and that buffer drives the long wire. The fakeram views
+ask for about 50 ps of hold at every corner, so a macro clocked early needs fewer hold buffers on its inputs, and its
+slow read data gains the same time.
+
+At the top the engine clock pins are taken off the net, and a trunk of ``BUFx16f`` buffers of its own runs along the
+middle of the spine (y 129.870 um). Two centre buffers at x 519.228 um are fed from the port's net. Each drives a buffer
+between the two engine columns of its half, which drives a buffer at each of those columns, halfway between the column's
+two engine pins. Every engine pin is three buffers from the port's net and about 349 um of wire from the centre. The
+top's own tree is built from the port with ``BUFx8`` to ``BUFx24`` (root ``BUFx24``), clusters of at most 48 flops
+within 60 um and a 20 ps skew bound, as early as it can be. ``BUFx2`` delay buffers then go one at a time ahead of its
+root while the top's registers are early, or ahead of both centre buffers while the engine registers are, until one more
+would widen the gap. The engine registers' latency is the engine pins' mean arrival plus the longest clock tree path of
+the engine's timing model. Later repair leaves the trunk and delay buffers alone. ``ring_clk`` enters beside ``clk`` and
+gets a tree of its own to the ring node in the west hub, with the same bound. It is asynchronous to the core clock with
+a 20 ns period, so its insertion delay has no budget. Measured trees are recorded in runs E3 and T4.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of ``rtl/`` in commit ``4c60ad2``. The whole sign-off of the routed engine (run E4)
+passed. The misses of the top's whole sign-off (runs T7 to T9) lay in the layout, the constraints and the bench, or
+stay with the sign-off command, so none of them called for an RTL change. From here on an RTL change needs a reason
+from a report, a review or a failing test, and is recorded with it.
+
+.. list-table:: Outlines at freeze
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+   * - ``me_engine``
+     - 206.442 x 103.680 um
+     - 205.362 x 102.600 um, from (0.540, 0.540)
+   * - ``me_top``
+     - 1038.960 x 259.740 um
+     - 1034.640 x 255.420 um, from (2.160, 2.160)
+
 ECO revision
 ------------
 

@@ -109,3 +109,63 @@ first column.
      - 0
      - 69,219
      - 180,802 with engines
+   * - E4 (``e4_engine_signoff.rst``)
+     - ``me_engine``
+     - whole sign-off
+     - +23.0 (sign-off)
+     - 0
+     - +13.2 (FF, sign-off)
+     - 0
+     - 0
+     - 51,813
+     - 8,347 cells, 21,404 die
+   * - T5 (``t5_top_long_nets.rst``)
+     - ``me_top``
+     - detailed route, sign-off slack
+     - -50.3 placed, -159.8 routed (flow), -86.3 (sign-off)
+     - -122 placed, -133,404 routed (flow)
+     - +4.0 (FF, flow), +5.5 (sign-off)
+     - 0
+     - 0
+     - 67,100
+     - 180,195 with engines
+   * - T6 (``t6_top_table_aim.rst``)
+     - ``me_top``
+     - detailed route, sign-off slack
+     - 0.0 placed, -19.2 routed (flow), -13.4 (sign-off)
+     - 0 placed, -475 routed (flow), -164 (sign-off)
+     - +0.9 (FF, flow), -0.8 (shift, FF, sign-off)
+     - 0
+     - 0
+     - 67,374
+     - 179,668 with engines
+   * - T7 (``t7_top_whole_signoff.rst``)
+     - ``me_top``
+     - whole sign-off
+     - 0.0 placed, -23.0 routed (flow), -15.4 (sign-off)
+     - -238 routed (flow), -64 (sign-off)
+     - +1.0 (FF, flow), -3.8 (FF, sign-off)
+     - 0
+     - 80,929 V6 spacing markers (sign-off DRC), 0 router violations
+     - 67,737
+     - 179,844 with engines
+   * - T8 (``t8_top_last_misses.rst``)
+     - ``me_top``
+     - sign-off slack and electrical checks, whole sign-off stopped
+     - 0.0 placed, 0.0 routed (flow), +6.5 (sign-off)
+     - 0
+     - +2.5 (FF, flow), +1.8 (sign-off)
+     - 0
+     - 0 router violations
+     - 67,959
+     - 179,805 with engines
+   * - T9 (``t9_top_signoff.rst``)
+     - ``me_top``
+     - whole sign-off, GDS
+     - +6.5 (sign-off)
+     - 0
+     - +1.8 (FF, sign-off)
+     - 0
+     - 0
+     - 67,969
+     - 179,805 with engines

@@ -7,7 +7,8 @@ and FF. It took 12 min 35 s on this machine. The run then repeated with ``--reco
 ``runs/signoff.csv``.
 
 Every check passed but ``record``, which failed only because ``signoff/pending`` still listed the row
-``me_engine:record`` with nothing under it. The row is removed, so the engine stands at sign-off with no open item.
+``me_engine:record`` with nothing under it. With the row removed, and the bench's change of T7 in, a third whole run
+(15 min 20 s) ended ``SIGNOFF PASS me_engine: 28 passed``, with the same figures. The engine is signed off.
 
 .. code-block:: text
 

@@ -385,7 +385,14 @@ stays closed until its logic has left reset.
      - none
 
 Every functional register is a scan flop. An engine has twelve chains, and a top chain holds at most three engine chains and
-one top segment. Chains 0 to 31 are on ``clk`` and chain 32 on ``ring_clk``.
+one top segment. Chains 0 to 31 are on ``clk`` and chain 32 on ``ring_clk``. The two reset synchronizer stages of each
+of the four synchronizers clear asynchronously, which no scan flop of the platform can, and stay off the chains.
+
+The functional constraints cut setup through the engines' scan inputs and outputs, two false paths inside ``clk``. In
+``func`` the case analysis holds ``scan_en`` at 0, so every scan flop loads its functional input and no value on a
+scan link is captured. The equivalence proof of each routed netlist against the RTL, run with ``scan_en`` at 0 and the
+scan outputs left out, shows that no functional register depends on a scan link. Hold stays timed on those links,
+because shift uses them.
 
 Floorplans and clock trees
 --------------------------

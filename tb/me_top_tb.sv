@@ -1284,6 +1284,36 @@ module me_top_tb;
     register_check(ADDR_LAYER + 8'd7);
     wait_results(12);
     register_check(ADDR_STATUS);
+
+    // An idle block keeps fill_ready and pred_ready, one behind each port-side synchronizer, at 1 across a core
+    // reset pulse in test_mode and in the cycles after test_mode falls. base_ready waits for a header.
+    while (model.in_flight() != 0 || fill_queue.size() != 0 || base_queue.size() != 0 || pred_queue.size() != 0)
+      @(posedge clk);
+    repeat (16)
+      @(posedge clk);
+    @(negedge clk);
+    if (!(fill_ready && pred_ready))
+      fail($sformatf("the idle block is not ready before the test_mode pulse (fill %0b pred %0b)", fill_ready,
+                     pred_ready));
+    test_mode = 1'b1;
+    reset_held_off = 1;
+    @(posedge clk);
+    #(clock_period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (4)
+      @(posedge clk);
+    #(clock_period_ns * 0.4);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #(clock_period_ns * 0.1);
+    test_mode = 1'b0;
+    reset_held_off = 0;
+    repeat (4) begin
+      @(negedge clk);
+      if (!(fill_ready && pred_ready))
+        fail($sformatf("a port of the idle block closed after a core reset pulse in test_mode (fill %0b pred %0b)",
+                       fill_ready, pred_ready));
+    end
   endtask
 
   task automatic test_reset_ring();

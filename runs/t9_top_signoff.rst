@@ -50,9 +50,12 @@ layouts, which the command takes whole as hardened blocks. Each engine's power a
    * - timed endpoints, exceptions
      - 39,828, 14 (484 endpoints excepted)
 
-Three mutants of the top's draw survived and are listed here without a test that answers them yet: the inverted bit
-11 of ``base_total_slot_q`` in one engine's ``sad_array``, ``test_mode`` stuck at 0 in the west reset synchronizer's
-clear, and a bit of ``pair_cost_q`` stuck at 0 in one engine's ``cost_track`` compare.
+Three mutants of the top's draw survived. ``test_mode`` stuck at 0 in the west reset synchronizer's clear closed the
+west port for a cycle after test mode fell; ``reset_core`` now pulses the core reset in test mode on an idle block and
+checks that ``fill_ready`` and ``pred_ready`` stay at 1. Built by hand with that one mutation, the old bench passed and
+the new one fails. Two survivors have no test that answers them yet: the inverted bit 11 of ``base_total_slot_q`` in
+one engine's ``sad_array``, and bit 16 of ``pair_cost_q`` stuck at 0 in one engine's ``cost_track`` compare, which
+shows only where a candidate's cost passes 65,535 against a masked one.
 
 The project's own checks
 ------------------------

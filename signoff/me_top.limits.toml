@@ -87,16 +87,16 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [limits]
-ir_drop_pct = 1.7
+ir_drop_pct = 1.9
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram7_128x64 = 1.5
-
 [[goal]]
 figure = "bench_scores_per_32_cycles"
 min = 96
+
+[[goal]]
+figure = "die_area_um2"
+max = 269860

@@ -55,10 +55,10 @@ proc clock_arrival_at {pin} {
 }
 
 # Each macro pin gets a buffer of its own, driven from the nearest net of the ungated tree that the edge reaches
-# at least lead before the registers' mean. The fakeram views ask for about 50 ps of hold at every corner, so a
-# macro clocked ahead of the registers that write it needs fewer hold buffers on its inputs, and its read data,
-# whose own delay is long, gains the same time. The buffer stands beside the driver of that net, so that the net
-# gains only a pin and its registers keep their latency, and the buffer drives the long wire to the macro.
+# at least lead before the registers' mean. The buffer stands beside the driver of that net, so that the net gains
+# only a pin and its registers keep their latency, and the buffer drives the long wire to the macro. The lead makes
+# up for that buffer and wire, so that the macros are clocked within the registers' spread: the skew limit counts
+# their clock pins too.
 proc attach_macro_clocks {detached clock master lead} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

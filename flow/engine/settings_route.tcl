@@ -3,7 +3,7 @@ set clock_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_macro_buffer BUFx8_ASAP7_75t_L
-set clock_macro_lead 80
+set clock_macro_lead 30
 set clock_skew_aim 20
 set clock_cluster_size 24
 set clock_cluster_diameter 30

@@ -46,8 +46,7 @@ proc clock_edge_at {pin corner} {
 
 # Insertion delay at the engine clock pins, the engine registers behind them and the top's own registers, for each
 # corner, with the engine's tree from that corner's view. The engine registers span the pins' arrivals plus the
-# engine's shortest and longest tree, and the top's registers are held against the longest, which is what the tree
-# builder balances a block's pin to.
+# engine's shortest and longest tree, and the top's registers are held against the middle of that span.
 proc report_engine_clocks {file clock views} {
     set registers [::clock_arrival::sinks $clock]
     set channel [open $file a]
@@ -70,14 +69,14 @@ proc report_engine_clocks {file clock views} {
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set reference [expr {$pin_mean + $tree_max}]
+        set reference [expr {$pin_mean + ($tree_min + $tree_max) / 2}]
         puts $channel [format "clock %s %s engine_pins %d: insertion %.1f to %.1f ps, skew %.1f, slew %.1f" $clock $corner \
             [llength $pins] $pin_low $pin_high [expr {$pin_high - $pin_low}] $slew]
         puts $channel [format "clock %s %s engine_registers: %.1f to %.1f ps (engine tree %.1f to %.1f)" $clock $corner \
             [expr {$pin_low + $tree_min}] [expr {$pin_high + $tree_max}] $tree_min $tree_max]
         puts $channel [format "clock %s %s top_registers %d: insertion %.1f to %.1f ps, mean %.1f, spread %.1f" \
             $clock $corner [llength $times] $low $high $mean [expr {$high - $low}]]
-        puts $channel [format "clock %s %s top_to_engine_registers: top mean %+.1f ps, top registers %+.1f to %+.1f ps from the engine's latest register" \
+        puts $channel [format "clock %s %s top_to_engine_registers: top mean %+.1f ps, top registers %+.1f to %+.1f ps from the engine registers' middle" \
             $clock $corner [expr {$mean - $reference}] [expr {$low - $reference}] [expr {$high - $reference}]]
     }
     close $channel
@@ -203,7 +202,7 @@ proc delay_ahead_of {term master name} {
 }
 
 # mean latency of the top's registers, and the latency of the engine registers behind the engine pins: the pins'
-# mean arrival plus the engine's longest tree, in the session's first corner
+# mean arrival plus the middle of the engine's shortest and longest tree, in the session's first corner
 proc register_latencies {clock lib_file} {
     set corner [[lindex [sta::scenes] 0] name]
     estimate_parasitics -placement
@@ -216,7 +215,8 @@ proc register_latencies {clock lib_file} {
     }
     set pin_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
     set slew [tcl::mathfunc::max {*}$slews]
-    set tree [lindex [engine_tree_delay $lib_file $clock $slew] 1]
+    lassign [engine_tree_delay $lib_file $clock $slew] tree_min tree_max
+    set tree [expr {($tree_min + $tree_max) / 2}]
     set top [dict values [dict get [::clock_arrival::sinks $clock] $corner]]
     set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
     list $top_mean [expr {$pin_mean + $tree}] $pin_mean

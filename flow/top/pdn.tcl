@@ -4,12 +4,29 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 pairs over the engines
+# Sign-off draws each engine's current at the middle of each of its M6 supply straps, so a VDD and VSS pair of M7
+# straps straddles the middle of every engine, and the pitch divides the distance between engine columns exactly.
+set engine_middles [lsort -real -unique [lmap name {u_engine0 u_engine1 u_engine2 u_engine3} {
+    lassign [engine_box $name] left bottom right top
+    expr {($left + $right) / 2}
+}]]
+set column_step [expr {[lindex $engine_middles 1] - [lindex $engine_middles 0]}]
+set m7_pitch [expr {$column_step / round($column_step / $m7_pitch_aim)}]
+set m7_pair_step [expr {$m7_width + $m7_pair_gap}]
+set first_vdd [expr {[lindex $engine_middles 0] - $m7_pair_step / 2}]
+set m7_offset [expr {fmod($first_vdd - $core_left, $m7_pitch)}]
+puts [format "floorplan: M7 pairs every %.4f um from %.3f um, engine middles at %s um" $m7_pitch \
+    [expr {$core_left + $m7_offset}] [join [lmap x $engine_middles {format %.3f $x}] ", "]]
+
 # top grid
-# Rails on M1 and M2 rise straight to M7 straps, which also cross every engine. M8 and M9 form the mesh under the bumps.
+# Rails on M1 and M2 rise straight to the M7 pairs, which also cross every engine. M8 and M9 form the mesh under the
+# bumps.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -spacing $m7_pair_gap \
+    -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}

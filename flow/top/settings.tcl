@@ -22,10 +22,10 @@ set row_gap_at_spine 1.08
 # power grid
 set rail_width 0.018
 set m7_width 0.544
-set m7_pitch 10.8
-set m7_offset 2.0
-set mesh_width 1.6
-set mesh_pitch 8.0
+set m7_pitch_aim 10.8
+set m7_pair_gap 0.076
+set mesh_width 2.0
+set mesh_pitch 6.0
 set mesh_offset 1.2
 set bump_pitch 40.0
 set pad_size 16.0

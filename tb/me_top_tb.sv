@@ -1181,6 +1181,11 @@ module me_top_tb;
     $display("FIGURE row_change_cycles %0d", row_change);
     $display("FIGURE measure_from_ns %0.1f", result_times[first]);
     $display("FIGURE measure_to_ns %0.1f", result_times[last]);
+
+    // a slot whose block loads late leaves its engine idle, which only shows in the rate
+    if (rate < 0.99 * real'(ENGINES * CANDIDATE_COLUMNS))
+      fail($sformatf("workload: %0.2f scores per 32 cycles, below the %0d of the specification", rate,
+                     ENGINES * CANDIDATE_COLUMNS));
   endtask
 
   task automatic test_reset_core();
@@ -1576,6 +1581,7 @@ module me_top_tb;
     mb_plan row [$];
     logic [2:0] entries [LAYER_ENTRIES];
     int layers [12][3];
+    int late_base_mbs;
     // spatial, temporal, current block source
     layers = '{'{1, 0, CURRENT_BASE}, '{1, 1, CURRENT_SCENE}, '{1, 2, CURRENT_SCENE}, '{2, 0, CURRENT_BASE},
                '{3, 0, CURRENT_SCENE}, '{1, 0, CURRENT_SCENE}, '{0, 1, CURRENT_SCENE}, '{2, 1, CURRENT_BASE},
@@ -1583,6 +1589,8 @@ module me_top_tb;
     // by spatial and temporal layer: windows, base bit on layer 0, window 0, base only, all three, none,
     // window 1 and base, window 0 and base, window 1
     entries = '{3'h3, 3'h4, 3'h1, 3'h4, 3'h7, 3'h0, 3'h6, 3'h5, 3'h2};
+    late_base_mbs = 96;
+    void'($value$plusargs("late_base_mbs=%d", late_base_mbs));
     for (int r = 0; r < 2; r++) begin
       scene = new_scene(SCENE_TEXTURE);
       plan_row(row, r, 4, 6, scene);
@@ -1620,6 +1628,25 @@ module me_top_tb;
     end
     submit_row(row);
     wait_results(44);
+
+    // A base token waits in its engine for the load of its slot, so its SADs are read a fixed two cycles after
+    // they are stored. Here every engine holds a batch of the macroblock ahead at its cost stage until that
+    // predictor arrives, late and at a random edge, so the token behind it reads SADs held for any number of cycles.
+    scene = new_scene(SCENE_EDGES);
+    plan_row(row, 3, 0, late_base_mbs, scene);
+    add_write(row[0], ADDR_SEARCH_RANGE, encode_range(0, 35, 15, 17));
+    foreach (row[i]) begin
+      // 9 or 18 batches, so that each engine gets one or more and the round robin moves by 2 or 3
+      row[i].spatial = random_percent(50) ? 1 : 2;
+      row[i].temporal = 1;
+      row[i].current_source = CURRENT_BASE;
+      row[i].noise = 2 + 2 * (i % 3);
+      row[i].predictor = make_predictor(scene, 0, 12);
+    end
+    pred_turnaround = 200;
+    pred_stall_percent = 60;
+    submit_row(row);
+    wait_results(44 + late_base_mbs);
   endtask
 
   task automatic test_ties();

@@ -119,7 +119,7 @@ bench-engine:
 
 # the whole sign-off of the routed engine, outside CI
 signoff-engine: $(ENGINE_DIR)/6_final.gds
-	signoff run $(ENGINE_CONFIG)
+	signoff run $(ENGINE_CONFIG) $(SIGNOFF_FLAGS)
 
 early-engine: $(ENGINE_DIR)/3_place.odb
 	signoff run $(ENGINE_CONFIG) --early $(ENGINE_DIR)/3_place.def --out $(BUILD)/signoff/me_engine.early
@@ -144,17 +144,18 @@ clean-engine:
 
 test: $(CI_TARGETS)
 
-# every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks; outside CI
+# every level from a clean checkout to GDS, the ECO revision included, the sign-off command on each, then the
+# project's own checks; outside CI
 .PHONY: signoff handoff
 signoff:
 	@status=0; \
-	for step in signoff-engine signoff-top check-own; do \
+	for step in signoff-engine signoff-top signoff-eco equiv-eco check-own check-own-eco check-eco-disturbance; do \
 	  $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-handoff: handoff-engine handoff-top
+# hand-off views of both levels and of the ECO revision: GDS, LEF, Liberty, netlist, SPEF and SDC
+handoff: handoff-engine handoff-top handoff-eco
 
 # the layout pictures of doc/images, drawn from the routed DEF of each level and reduced for the README
 .PHONY: doc-images

@@ -32,7 +32,8 @@ expect_failure = { $(1); } > $(2) 2>&1; status=$$?; cat $(2); \
   echo "$@: the check fails on its bad input, as it must"
 
 .PHONY: check-xstate check-scan-engine check-scan-top check-slvt check-ir-split check-flat-timing check-own \
-  check-xstate-bad check-scan-engine-bad check-slvt-bad check-ir-split-bad check-flat-timing-bad check-own-bad
+  check-xstate-bad check-scan-engine-bad check-slvt-bad check-ir-split-bad check-flat-timing-bad \
+  check-eco-disturbance-bad check-own-bad check-own-eco
 
 # four-state simulation of the RTL from unknown registers
 # Assertions are off, because their disable conditions are themselves unknown in the first cycles. The
@@ -83,11 +84,12 @@ check-slvt-bad:
 	  --block $(CHECKS_WORK)/slvt_bad/me_engine.v --limit $(SLVT_LIMIT_PCT),$(CHECKS_WORK)/slvt_bad/check.log,SLVT share .* is over)
 
 # static drop of each level against its share, and their sum
+IR_TOP ?= me_top
 ir_run = $(CHECK_PYTHON) checks/ir_split.py --level me_engine $(1) signoff/me_engine.limits.toml \
-  --level me_top $(2) signoff/me_top.limits.toml --total $(IR_TOTAL_LIMIT_PCT)
+  --level $(IR_TOP) $(2) signoff/$(IR_TOP).limits.toml --total $(IR_TOTAL_LIMIT_PCT)
 
 check-ir-split:
-	@$(call ir_run,$(BUILD)/signoff/me_engine/report.json,$(BUILD)/signoff/me_top/report.json)
+	@$(call ir_run,$(BUILD)/signoff/me_engine/report.json,$(BUILD)/signoff/$(IR_TOP)/report.json)
 
 check-ir-split-bad:
 	@$(CHECK_PYTHON) checks/bad_input.py doctor-report me_engine $(BUILD)/signoff/me_engine/report.json \
@@ -104,12 +106,13 @@ FLAT_TOP_NETLIST ?= $(call signoff_or_flow,me_top,layout/final.v,6_final.v)
 FLAT_TOP_SPEF ?= $(call signoff_or_flow,me_top,parasitics/SS.spef,6_final.spef)
 FLAT_ENGINE_NETLIST ?= $(call signoff_or_flow,me_engine,layout/final.v,6_final.v)
 FLAT_ENGINE_SPEF ?= $(call signoff_or_flow,me_engine,parasitics/SS.spef,6_final.spef)
+FLAT_SDC ?= constraints/me_top_func.sdc
 
 # The layout tool times netlists with OpenSTA's commands ten times faster than sta. Its own sign-off factors are
 # held off, so that the derates of the constraints are the only margin.
 flat_run = mkdir -p $(2) && echo 'set_signoff_aim -off' > $(2)/timer.tcl && \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_NETLIST=$(FLAT_ENGINE_NETLIST) \
-  FLAT_BLOCK_SPEF=$(1) FLAT_BLOCK=me_engine FLAT_TOP=me_top FLAT_SDC=constraints/me_top_func.sdc \
+  FLAT_BLOCK_SPEF=$(1) FLAT_BLOCK=me_engine FLAT_TOP=me_top FLAT_SDC=$(FLAT_SDC) \
   FLAT_LIBS='$(SS_LIBS) $(MACRO_LIBS)' FLAT_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT_PS) FLAT_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_PS) \
   FLAT_HOOK=$(2)/timer.tcl laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl \
   > $(2)/flat.log 2>&1; status=$$?; grep -E '^(flat|FLAT)' $(2)/flat.log; tail -1 $(2)/flat.log | grep -v '^FLAT'; \
@@ -124,6 +127,15 @@ check-flat-timing-bad:
 	@$(call expect_failure,$(call flat_run,$(CHECKS_WORK)/flat_bad/me_engine.spef,$(CHECKS_WORK)/flat_bad),\
 	  $(CHECKS_WORK)/flat_bad/check.log,(insertion delay|skew) .* over)
 
+# the ECO's disturbance, on a copy of its layout with one clock trunk buffer resized
+check-eco-disturbance-bad: $(BUILD)/me_top_eco/6_final.odb
+	@mkdir -p $(CHECKS_WORK)/eco_bad
+	@sed -E 's/^( *- clk_trunk_centre_west )BUFx16f_/\1BUFx12f_/' $(ECO_DIR)/6_final.def > $(CHECKS_WORK)/eco_bad/6_final.def
+	@if cmp -s $(ECO_DIR)/6_final.def $(CHECKS_WORK)/eco_bad/6_final.def; then \
+	  echo "$@: the ECO layout has no clock trunk buffer to resize"; exit 1; fi
+	@$(call expect_failure,$(call eco_disturbance_run,$(CHECKS_WORK)/eco_bad/6_final.def),\
+	  $(CHECKS_WORK)/eco_bad/check.log,clock cells changed)
+
 # every check runs, and any failure fails the whole
 check-own:
 	@status=0; \
@@ -132,9 +144,17 @@ check-own:
 	done; \
 	exit $$status
 
+# the same checks on the ECO revision, whose RTL is the base's, so the four-state check is not repeated
+check-own-eco:
+	@$(MAKE) --no-print-directory check-scan-top check-slvt check-ir-split check-flat-timing \
+	  CHECK_TOP_NETLIST=$(BUILD)/me_top_eco/6_final.v IR_TOP=me_top_eco FLAT_SDC=constraints/me_top_eco_func.sdc \
+	  FLAT_TOP_NETLIST=$(call signoff_or_flow,me_top_eco,layout/final.v,6_final.v) \
+	  FLAT_TOP_SPEF=$(call signoff_or_flow,me_top_eco,parasitics/SS.spef,6_final.spef) CHECKS_WORK=$(CHECKS_WORK)/eco
+
 check-own-bad:
 	@status=0; \
-	for step in check-xstate-bad check-scan-engine-bad check-slvt-bad check-ir-split-bad check-flat-timing-bad; do \
+	for step in check-xstate-bad check-scan-engine-bad check-slvt-bad check-ir-split-bad check-flat-timing-bad \
+	  check-eco-disturbance-bad; do \
 	  $(MAKE) --no-print-directory $$step || { echo "check-own-bad: $$step failed"; status=1; }; \
 	done; \
 	exit $$status

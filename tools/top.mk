@@ -245,7 +245,7 @@ early-top: $(TOP_DIR)/3_place.odb $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB
 
 # the whole sign-off of the routed top, outside CI; the engine's own must have run first
 signoff-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/power_sources.toml
-	signoff run $(TOP_CONFIG) -D power_sources=$(TOP_DIR)/power_sources.toml
+	signoff run $(TOP_CONFIG) -D power_sources=$(TOP_DIR)/power_sources.toml $(SIGNOFF_FLAGS)
 
 images-top: $(TOP_DIR)/3_place.odb
 	ENGINE_LEF=$(ENGINE_LEF) IMAGE_DEF=$(abspath $(TOP_DIR)/2_floorplan.def) IMAGE_PREFIX=$(abspath $(TOP_DIR)/2_floorplan) \

@@ -223,13 +223,14 @@ proc register_latencies {clock lib_file} {
 }
 
 # Delay buffers go ahead of the root of the top's tree while its registers are early, or ahead of both centre
-# buffers of the engine trunk while the engine registers are, until the gap would grow with one more.
-proc level_with_engines {clock lib_file centres master} {
+# buffers of the engine trunk while the engine registers are, until the gap would grow with one more. The top's
+# registers are aimed the allowance after the engine registers' middle.
+proc level_with_engines {clock lib_file centres master allowance} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm $clock] getNet]
     lassign [register_latencies $clock $lib_file] top engine pins
     puts [format "clock: top registers %.1f ps, engine pins %.1f ps, engine registers %.1f ps" $top $pins $engine]
-    set gap [expr {$engine - $top}]
+    set gap [expr {$engine + $allowance - $top}]
     if {$gap > 0} {
         set side top
         set terms {}
@@ -248,7 +249,7 @@ proc level_with_engines {clock lib_file centres master} {
             lappend added [delay_ahead_of $term $master clk_delay_${side}_${count}_[llength $added]]
         }
         lassign [register_latencies $clock $lib_file] top engine pins
-        set next [expr {$engine - $top}]
+        set next [expr {$engine + $allowance - $top}]
         if {abs($next) >= abs($gap)} {
             foreach inst $added {
                 remove_delay $inst

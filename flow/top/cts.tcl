@@ -21,7 +21,7 @@ set ::clock_tree_built 1
 
 # engine trunk, then the top's tree level with the engine registers
 set centres [build_engine_trunk clk $engine_clocks $clock_trunk_buffer]
-level_with_engines clk $::env(ENGINE_LIB_SS) $centres $clock_delay_buffer
+level_with_engines clk $::env(ENGINE_LIB_SS) $centres $clock_delay_buffer $clock_engine_allowance
 detailed_placement
 set_dont_touch [get_cells {clk_trunk_* clk_delay_*}]
 

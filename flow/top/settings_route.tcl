@@ -4,12 +4,17 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUF
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+# Sign-off reads the trunk's long legs up to 20 ps slower at FF than the flow does, which makes the engine pins later
+# and takes hold from the paths into the engines. The top's registers are aimed this much after the engine
+# registers' middle.
+set clock_engine_allowance 15
 set clock_skew_aim 20
 set clock_cluster_size 48
 set clock_cluster_diameter 60
-# The layout's timing matches sign-off's at FF to a fraction of a picosecond, and the predictor inputs have no slack
-# between setup at SS and hold at FF to spare for a wider hold margin.
-set hold_margin 2
+# Sign-off reads hold at FF up to 5 ps below the layout's on the predictor inputs, whose budget counts from the mean
+# clock arrival, and 10 ps below it into the engines behind the trunk. The predictor inputs had 11.7 ps of setup at
+# sign-off with a 2 ps margin.
+set hold_margin 7
 
 # routing
 # Capacity held back from the global router for the detailed one: more on the lower layers, which give the pins

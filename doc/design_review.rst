@@ -168,3 +168,27 @@ Cases found in layout and sign-off
        sign-off asks for, and keeps a hold margin of 2 ps. At T7, with a margin of 5 ps, 12 predictor inputs missed
        setup by up to 15.4 ps and hold by up to 3.8 ps. Since T8 they meet both, with a few picoseconds to spare.
      - sign-off ``slack``, runs T7 to T9
+   * - 19
+     - The engines clocked their memories about 80 ps ahead of their registers, for read time and fewer hold buffers.
+       The skew limit counts every sink of the core clock, so the memories alone made the skew 145.3 ps across the
+       hierarchy (T9), against 120 ps.
+     - high
+     - The memories are clocked within the registers' spread (lead 30 ps, which only makes up for their own buffer
+       and wire). Their read paths had 388 ps of setup slack with the early clock, so they lose nothing.
+     - ``make check-flat-timing``, runs E5 and T11
+   * - 20
+     - Sign-off draws a hardened block's current at the middle of each of its supply pin straps. With M7 straps every
+       10.8 um a rail, each engine's 107 mA converged through its own M6 straps and one M7 strap at its middle, and the
+       top's drop read 3.89% against its 1.9% share.
+     - high
+     - M7 straps in VDD and VSS pairs, one pair across every engine's middle at a pitch that divides the column step,
+       and M8 and M9 straps 2.0 um wide every 6 um. The top reads 1.43% and 1.50%.
+     - sign-off ``ir``, ``make check-ir-split``, run T10
+   * - 21
+     - Levelling the top's registers with the middle of the engine registers (case 19's run) left hold into the
+       engines 1.3 ps short at sign-off, where the flow read +8.8 ps: sign-off reads the trunk's 2.8 kOhm legs up to
+       20 ps slower at FF. Sign-off also reads the predictor inputs' hold up to 5 ps below the flow.
+     - medium
+     - The top's registers are aimed 15 ps after the engine registers' middle, and the top's hold margin is 7 ps. A
+       wider wire rule on the trunk made the routed legs slower and was dropped.
+     - sign-off ``slack``, runs T10 and T11

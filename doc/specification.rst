@@ -40,7 +40,9 @@ column is a multiple of 4, and batches of one macroblock tile the range without 
 synthesizes to about 41,000 cells with 10,714 flops and routes at about 53,000 cells with its clock tree and repair
 buffers (runs E2 and E3), and the top to about 30,000 cells of its own (run T2). The planned engine size is corrected to
 these figures; the difference from the plan's 35,000 comes from the pipeline registers that the SAD and cost stages need at
-714 ps.
+714 ps. The ``cells`` entry of each level's sign-off limits (70,000 for the engine and 60,000 for the top) is a ceiling
+at twice the first estimate, which the sign-off command takes 1.5 times for synthesized cells. It is not the planned
+size.
 
 Batches and candidates
 ----------------------
@@ -480,17 +482,26 @@ net whose pins then span 70 um or more in x and y together, a third of the 216.8
 again at the clock tree and routing, because the estimate for M2 and M3 costs four to seven times the delay of the upper
 layers.
 
-The rails rise directly to the M7 straps, which also cross every engine and join its M6 straps. The M8 and M9 straps
-form a mesh under the bumps, and the M9 straps are the top's supply pins. Each rail has a bump every 40 um in both
-directions, VSS 20 um from VDD, and sign-off feeds each bump at its rail's M9 straps under the 16 um pad. The static
-drop limit of 2.5% is shared out as 0.8% in the engine and 1.7% at the top, because the drops of the levels add.
+The rails rise directly to M7 straps, which also cross every engine and join its M6 straps. The M7 straps come in
+VDD and VSS pairs, 0.544 um wide with a 0.076 um gap, and one pair straddles the middle of every engine. The pitch of
+the pairs divides the 216.864 um between engine columns into 20 steps of 10.843 um. Sign-off draws a hardened
+block's current at the middle of each of its supply pin straps, so with the plain 10.8 um pitch the nearest via of a
+rail could stand up to 5 um from that point, and each engine's 107 mA converged through its own straps and one M7
+strap per rail. The M8 and M9 straps, 2.0 um wide every 6 um for each rail, form a mesh under the bumps. Their width
+is the layers' largest, and the 1.0 um gap between the rails is the spacing that the rules ask of wires that wide. The
+M9 straps are the top's supply pins. Each rail has a bump every 40 um in both directions, VSS 20 um from VDD, and
+sign-off feeds each bump at its rail's M9 straps under the 16 um pad.
+
+The static drop limit of 2.5% is shared out as 0.6% in the engine and 1.9% at the top, because the drops of the levels
+add. The engine's share follows its measured drop of 0.35% (run E4) with some margin.
 
 Clock trees
 ~~~~~~~~~~~
 
 The flat timing check measures the core clock across both levels' routed netlists at SS, with the 5% derates on cells
-and wires, from the ``clk`` port through its driving cell to every flop on ``clk``. Insertion delay is the latest late
-arrival, and skew is that less the earliest early arrival, with no credit for the path that two flops share.
+and wires, from the ``clk`` port through its driving cell to every sink of ``clk``: the clock pin of every flip-flop
+and of each of the 72 memories. Insertion delay is the latest late arrival, and skew is that less the earliest early
+arrival, with no credit for the path that two sinks share. A memory clocked early on purpose is skew like any other.
 
 .. list-table::
    :header-rows: 1
@@ -505,15 +516,17 @@ arrival, and skew is that less the earliest early arrival, with no credit for th
      - 650 ps
    * - skew
      - 40 ps
-     - 30 ps between engine pins, 20 ps between a top register and the latest engine register
+     - 30 ps between engine pins, 20 ps between a top register and its aim, 15 ps after the middle of the engine registers
      - 120 ps
 
 The insertion budgets add to 550 ps, or 578 ps with the late derate, which leaves 72 ps for the driving cell and for the
 difference between estimated and extracted clock wires. The derates add 5% of the latest and of the earliest arrival to
-the skew, about 50 ps at these delays, so at 550 ps the nominal spread over all flops may be 68 ps. The engine and pin
+the skew, about 50 ps at these delays, so at 550 ps the nominal spread over all sinks may be 68 ps. The engine and pin
 budgets together allow 70 ps, or 121.5 ps derated, so they cannot all be used up at once, and the flat check holds the
-hierarchy to the limit. The top's registers are levelled with the late end of the engine registers, not with the engine
-pins, which are earlier by the engine's tree. The setup and hold uncertainties, 20 ps and 8 ps in every mode, come on
+hierarchy to the limit. The top's registers are aimed 15 ps after the middle of the engine registers' span, not at
+the engine pins, which are earlier by the engine's tree. The 15 ps allow for the trunk's long legs, about 2.8 kOhm
+each, whose delay sign-off reads up to 20 ps longer at FF than the flow, which makes the engine pins later and takes
+hold from the paths into the engines. The setup and hold uncertainties, 20 ps and 8 ps in every mode, come on
 top of the propagated clocks, and no skew is taken out of them. Port delays are set against the mean clock arrival at
 the level's registers, so insertion delay takes nothing from the port budgets.
 
@@ -521,19 +534,20 @@ The engine's tree is built from ``clk`` at the middle of the north edge with ``B
 ``BUFx16f``), clusters of at most 24 flops within 30 um and a skew bound of 20 ps. Clock gates are leaves of the tree,
 so they get the clock no earlier than the registers that drive their enables. The nine macro clock pins are taken off
 the net while the tree is built. Each then gets a ``BUFx8`` of its own beside the driver of the nearest ungated tree net
-whose edge arrives at least 80 ps ahead of the registers' mean, and that buffer drives the long wire. The fakeram views
-ask for about 50 ps of hold at every corner, so a macro clocked early needs fewer hold buffers on its inputs, and its
-slow read data gains the same time.
+whose edge arrives at least 30 ps ahead of the registers' mean, and that buffer drives the long wire. The lead makes up
+for that buffer and its wire, so that the memories are clocked within the registers' spread. The memories gain nothing
+from an earlier clock: with an 80 ps lead their read paths had 388 ps of setup slack at SS and their inputs 132 ps
+(layout of run E4).
 
 At the top the engine clock pins are taken off the net, and a trunk of ``BUFx16f`` buffers of its own runs along the
 middle of the spine (y 129.870 um). Two centre buffers at x 519.228 um are fed from the port's net. Each drives a buffer
 between the two engine columns of its half, which drives a buffer at each of those columns, halfway between the column's
-two engine pins. Every engine pin is three buffers from the port's net and about 349 um of wire from the centre. The
+two engine pins. Every engine pin is three buffers from the port's net and about 349 um of wire from the centre.  The
 top's own tree is built from the port with ``BUFx8`` to ``BUFx24`` (root ``BUFx24``), clusters of at most 48 flops
 within 60 um and a 20 ps skew bound, as early as it can be. ``BUFx2`` delay buffers then go one at a time ahead of its
 root while the top's registers are early, or ahead of both centre buffers while the engine registers are, until one more
-would widen the gap. The engine registers' latency is the engine pins' mean arrival plus the longest clock tree path of
-the engine's timing model. Later repair leaves the trunk and delay buffers alone. ``ring_clk`` enters beside ``clk`` and
+would widen the gap. The engine registers' latency is the engine pins' mean arrival plus the middle of the shortest
+and longest clock tree paths of the engine's timing model. Later repair leaves the trunk and delay buffers alone. ``ring_clk`` enters beside ``clk`` and
 gets a tree of its own to the ring node in the west hub, with the same bound. It is asynchronous to the core clock with
 a 20 ns period, so its insertion delay has no budget. Measured trees are recorded in runs E3 and T4.
 
@@ -567,8 +581,63 @@ partition, the RTL and every latency stay as they are. The ECO is a script on th
 only top-level cells, by sizing, buffering and moving, at most 4% of the top's instances, with no new flop and no changed
 clock cell. It has a sign-off configuration of its own, which keeps the common limits and adds the 52% fill and 50% result
 budgets, a frozen table against the base revision's routed database, and the 4% and clock-cell limits. The ECO netlist is
-proved equivalent to the frozen netlist.
+proved equivalent to the frozen netlist. In ``shift`` every port keeps the base revision's share.
 
-The base revision is built for it. The fill input registers sit at the west pins with no logic ahead of them, so that
-the base layout already meets 52% there, and the result output registers sit in the north-east corner of the east hub,
-within reach of both the north and the east edge.
+The result output registers sit in the north-east corner of the east hub, within reach of both the north and the east
+edge. The fill input registers sit at the west pins with no logic ahead of them, but the base revision's hold repair put
+buffers ahead of many of them, six ahead of the worst, so at 52% the base layout misses setup at 148 fill registers by
+up to 35.2 ps. The ECO closes these by sizing.
+
+Result pins
+~~~~~~~~~~~
+
+Each of the 194 result ports is placed beside the registers that drive it or that it feeds, found through the timing
+graph: the 192 ``u_merge.result_data`` registers, ``u_merge.out_valid`` and the east reset synchronizer for
+``result_valid``, and ``u_merge.out_valid`` and the two release registers for ``result_ready``. A port's height is the
+mean height of its registers, and these span y 200.745 to 256.095 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - property
+     - value
+     - derivation
+   * - edge
+     - east, x 1038.960 um
+     - mode decision's result receiver moves to the east side, and the registers stand 28 to 75 um from this edge
+   * - layer
+     - M4
+     - the east edge is vertical, so its pins lie on the horizontal pin layer, as the fill and base pins do on the west
+       edge
+   * - order
+     - by register height, south to north
+     - no two wires between the registers and their pins cross; ports of equal height go by name
+   * - pitch
+     - 0.240 um, five M4 tracks
+     - the registers' span of 55.350 um over 193 gaps gives 0.287 um, rounded down to whole 0.048 um tracks and never
+       under the base revision's two tracks
+   * - pins
+     - y 205.260 to 251.580 um
+     - the row of pins is centred on the registers' span, with the first pin on an M4 track
+
+The buffer that ``buffer_ports`` put on each result port follows its pin to the east end of the rows.
+
+Disturbance
+~~~~~~~~~~~
+
+The base revision's routed top holds 68,821 instances on signal nets besides the eight engines. Tap, fill and decap
+cells have no signal pin and are not counted. 4% of the 68,821 is 2,752 cells, the most that the ECO may add, resize or
+move. The clock
+network runs from ``clk`` and ``ring_clk`` through buffers, inverters and clock gates to the clock pins of registers and
+engines, and none of its 326 cells may change master, place or loads. The sign-off configuration holds
+``cells_added``, ``cells_resized`` and ``cells_moved`` and their sum to 2,752, so a cell that is resized and moved counts
+twice there. The project's disturbance check counts each cell once against the same limit, and also fails on a new flop
+or a changed clock cell.
+
+The ECO runs in two rounds on the base revision's database and its extracted wires, with the clock network held by
+``set_dont_touch``. The first places the result pins and moves their port buffers, the second repairs setup with a
+margin of 6 ps, for the estimated wires of the nets that it changes, and hold only where it fails. In each round the
+cells that kept their master and place are locked while the others are legalized, the nets whose pins changed or moved
+lose their wires, and incremental global routing and detailed routing follow. The fill cells go back after the
+second round, and the layout is extracted again.

@@ -594,7 +594,7 @@ Result pins
 Each of the 194 result ports is placed beside the registers that drive it or that it feeds, found through the timing
 graph: the 192 ``u_merge.result_data`` registers, ``u_merge.out_valid`` and the east reset synchronizer for
 ``result_valid``, and ``u_merge.out_valid`` and the two release registers for ``result_ready``. A port's height is the
-mean height of its registers, and these span y 200.745 to 256.095 um.
+mean height of its registers, and these span y 193.185 to 256.365 um in the base revision of run T11.
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +605,7 @@ mean height of its registers, and these span y 200.745 to 256.095 um.
      - derivation
    * - edge
      - east, x 1038.960 um
-     - mode decision's result receiver moves to the east side, and the registers stand 28 to 75 um from this edge
+     - mode decision's result receiver moves to the east side, next to the result registers in the north-east corner
    * - layer
      - M4
      - the east edge is vertical, so its pins lie on the horizontal pin layer, as the fill and base pins do on the west
@@ -614,11 +614,11 @@ mean height of its registers, and these span y 200.745 to 256.095 um.
      - by register height, south to north
      - no two wires between the registers and their pins cross; ports of equal height go by name
    * - pitch
-     - 0.240 um, five M4 tracks
-     - the registers' span of 55.350 um over 193 gaps gives 0.287 um, rounded down to whole 0.048 um tracks and never
+     - 0.288 um, six M4 tracks
+     - the registers' span of 63.180 um over 193 gaps gives 0.327 um, rounded down to whole 0.048 um tracks and never
        under the base revision's two tracks
    * - pins
-     - y 205.260 to 251.580 um
+     - y 197.004 to 252.588 um
      - the row of pins is centred on the registers' span, with the first pin on an M4 track
 
 The buffer that ``buffer_ports`` put on each result port follows its pin to the east end of the rows.
@@ -626,12 +626,11 @@ The buffer that ``buffer_ports`` put on each result port follows its pin to the 
 Disturbance
 ~~~~~~~~~~~
 
-The base revision's routed top holds 68,821 instances on signal nets besides the eight engines. Tap, fill and decap
-cells have no signal pin and are not counted. 4% of the 68,821 is 2,752 cells, the most that the ECO may add, resize or
-move. The clock
-network runs from ``clk`` and ``ring_clk`` through buffers, inverters and clock gates to the clock pins of registers and
-engines, and none of its 326 cells may change master, place or loads. The sign-off configuration holds
-``cells_added``, ``cells_resized`` and ``cells_moved`` and their sum to 2,752, so a cell that is resized and moved counts
+The base revision's routed top holds 68,106 instances on signal nets besides the eight engines. Tap, fill and decap
+cells have no signal pin and are not counted. 4% of the 68,106 is 2,724 cells, the most that the ECO may add, resize or
+move. The clock network runs from ``clk`` and ``ring_clk`` through buffers, inverters and clock gates to the clock
+pins of registers and engines, and none of its 432 cells may change master, place or loads. The sign-off configuration holds
+``cells_added``, ``cells_resized`` and ``cells_moved`` and their sum to 2,724, so a cell that is resized and moved counts
 twice there. The project's disturbance check counts each cell once against the same limit, and also fails on a new flop
 or a changed clock cell.
 

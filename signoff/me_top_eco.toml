@@ -33,24 +33,24 @@ sdc = ["constraints/me_top_eco_shift.sdc"]
 start = "$base_build/6_final.def"
 keep = ["clock_tree", "logic", "outline"]
 
-# At most 4% of the top's 68,821 instances of the base revision may be added, resized or moved, 2,752 cells, and a
+# At most 4% of the top's 68,106 instances of the base revision may be added, resized or moved, 2,724 cells, and a
 # cell that is both resized and moved counts twice in their sum.
 [[goal]]
 figure = "cells_added"
-max = 2752
+max = 2724
 
 [[goal]]
 figure = "cells_resized"
-max = 2752
+max = 2724
 
 [[goal]]
 figure = "cells_moved"
-max = 2752
+max = 2724
 
 [[goal]]
 figure = "cells_disturbed"
 value = "cells_added + cells_resized + cells_moved"
-max = 2752
+max = 2724
 
 # port budgets for the modes that the specification leaves open: the functional ports keep the base revision's
 # shares during shift, and the scan ports, which carry no function in func mode, keep a small share there

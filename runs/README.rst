@@ -169,3 +169,43 @@ first column.
      - 0
      - 67,969
      - 179,805 with engines
+   * - B3 (``b3_bench_survivors.rst``)
+     - both levels' RTL
+     - testbench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 29 of 30 at each level
+   * - E5 (``e5_engine_memory_clock.rst``)
+     - ``me_engine``
+     - whole sign-off, GDS
+     - +26.2 (sign-off)
+     - 0
+     - +10.3 (FF, sign-off)
+     - 0
+     - 0
+     - 51,685
+     - 14,447 with macros
+   * - T10 (``t10_top_grid_and_clock.rst``)
+     - ``me_top``
+     - whole sign-off (top registers at the engines' middle); the trunk rule tried and dropped
+     - +2.7 (sign-off)
+     - 0
+     - -1.3 (FF, sign-off)
+     - 0
+     - 0
+     - 67,217
+     - 179,586 with engines
+   * - T11 (``t11_top_clock_aim.rst``)
+     - ``me_top``
+     - GDS, sign-off slack
+     - +9.0 (sign-off)
+     - 0
+     - -5.0 (FF, sign-off, one endpoint)
+     - 0
+     - 0
+     - 68,106
+     - 179,637 with engines

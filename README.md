@@ -10,36 +10,38 @@ broadcasts the fill, dispatches batches by credit, merges the returns and holds 
 ![me_top routed, engines in two rows around the spine](doc/images/me_top_layout.png)
 
 `me_top` routed (run T8), drawn by `make doc-images`, which also draws `doc/images/me_engine_layout.png`.
+`doc/images/me_top_ir_vss.png` is the VSS drop map of run T10 at M7, drawn by `scripts/ir_map.tcl`.
 
 ## State
 
 The RTL is frozen (see the specification, section RTL freeze). The engine is signed off: its whole sign-off run ends
-`SIGNOFF PASS` (E4). The block is **not signed off**: the top's whole sign-off (T9) passes every check but power and
-IR drop, which the sign-off command cannot take for memories inside the engines and which stand as `tool:` rows in
-`signoff/pending`, and the project's flat timing and IR-drop split scripts fail. The top's figures come from the
-layout of commit `3f28275` (T9), the engine's from commit `0238ec7` (E4), and each run has its record in `runs/`.
+`SIGNOFF PASS` (E5). The block is **not signed off**. The top's whole sign-off passes every check but hold at FF,
+which one predictor input misses by 5.0 ps (T11, listed in `signoff/pending`), and the project's own checks pass. The
+ECO revision is built and proved equivalent to the base; its figures are in the table below. Run C1, one
+`make signoff` from a clean checkout, is recorded in `runs/`.
 
 ## Targets and measured results
 
-| target (specification) | limit | measured | state |
-|---|---|---|---|
-| core clock at SS, engine | 714 ps | sign-off setup +23.0 ps (SS), hold +13.2 ps (FF), every check passed (E4) | signed off |
-| core clock at SS, top, placed | WNS no worse than -36 ps | 0.0 ps, worst endpoint +22.4 ps (T8, flow) | met |
-| core clock at SS, top, routed | 714 ps | sign-off setup +6.5 ps (SS), hold +1.8 ps (FF), in both modes; DRC, LVS, bench at gate level and equivalence pass (T9) | met |
-| predictor input budget | 65% outside, 250 ps inside | every predictor input meets setup and hold at sign-off, the worst of the top's paths (T9); missed by 15.4 ps in T7 | met |
-| throughput | 96 candidates in 32 cycles | 96.00 at 56 batches a macroblock (B2, and the sign-off bench of E4 and T8) | met |
-| row change cost | measured, no limit | 482 cycles (E4) | recorded |
-| last window read to `result_valid` | 14 cycles | 8 in the engine plus at most 6 at the top, held by assertions in every bench run | met |
-| clock insertion delay across the hierarchy | 650 ps | 321.4 to 466.7 ps at SS with derates (T9, flat script) | met |
-| clock skew across the hierarchy | 120 ps | 145.3 ps over all clock pins, since the memories lead by design; 100.6 ps over the flip-flops alone (T9, flat script) | open |
-| SLVT share | 28% of cells | 19.24% of 482,473 cells (T9) | met |
-| engine outline | 2:1 at 62% starting utilization | die 206.442 x 103.680 um, 68.4% after routing (E4) | met |
-| top outline | 4:1, channels at most 12 um | die 1038.960 x 259.740 um, channels 10.422 um | met |
-| static IR drop | 0.8% engine, 1.7% top | engine 0.35% (E4); top not measured, see `signoff/pending` | open |
-| scan | under 1,000 flops an engine chain, 4,000 a top chain | 12 engine chains of at most 893; 33 top chains of at most 2,937; every chain shifted; the 8 flops of the reset synchronizers, which clear asynchronously, have no scan twin (T9) | met |
-| testbench, coverage | all runs pass | 10 of 10 runs on RTL and on the synthesized top; lines 99.7%, branches 99.2% at the top (T9) | met |
-| mutants | sign-off's bars | top 90.0% (control 85.0%), engine 93.3% (90.0%); the survivors are listed in the records (T9, E4) | met |
-| cells, as planned | 35,000 per engine, 30,000 at the top | 38,664 per engine and 29,434 at the top synthesized; 51,813 and 67,969 placed after routing (E4, T9) | engine over the plan |
+| target (specification) | limit | base revision | ECO revision | state |
+|---|---|---|---|---|
+| core clock at SS, engine | 714 ps | sign-off setup +26.2 ps (SS), hold +10.3 ps (FF), every check passed (E5) | same engine | signed off |
+| core clock at SS, top, routed | 714 ps, hold at FF | setup +9.0 ps (SS), hold -5.0 ps at FF on `pred_data[23]` (T11, sign-off) | see C1 | open |
+| fill input budget | 45% base, 52% ECO | met at sign-off (T11) | met at sign-off (C1) | met |
+| result budget and edge | 45% north base, 50% east ECO | met (T11) | east edge, M4, met (C1) | met |
+| throughput | 96 candidates in 32 cycles | 96.00, and the workload run now fails below 99% of it (E5, T11) | same RTL | met |
+| last window read to `result_valid` | 14 cycles | 8 in the engine plus at most 6 at the top, held by assertions in every bench run | unchanged | met |
+| clock insertion delay across the hierarchy | 650 ps | 345.1 to 449.5 ps at SS with derates (T11, flat script) | see C1 | met |
+| clock skew across the hierarchy, every sink | 120 ps | 104.5 ps over all sinks, memories included; 89.7 ps over the flip-flops (T11, flat script) | see C1 | met |
+| static IR drop | 0.6% engine, 1.9% top | engine 0.30% (E5); top 1.43% VDD, 1.50% VSS (T10) | see C1 | met |
+| SLVT share | 28% of cells | see C1 | see C1 | see C1 |
+| ECO disturbance | 4% of the top's instances, no new flop, no changed clock cell | | 345 cells, 0.51% of 68,106; no flop added; 0 of 432 clock cells changed | met |
+| ECO equivalence | the ECO netlist equals the base's | | proved, register by register (C1) | met |
+| engine outline | 2:1 at 62% starting utilization, die at most 21,404 um2 | die 206.442 x 103.680 um, 21,404 um2 | same | met |
+| top outline | 4:1, channels at most 12 um, die at most 269,860 um2 | die 1038.960 x 259.740 um, 269,860 um2, channels 10.422 um | same | met |
+| scan | under 1,000 flops an engine chain, 4,000 a top chain | see C1 | see C1 | see C1 |
+| testbench, coverage | all runs pass | 10 of 10 runs; lines 99.7%, branches 99.2% at the top | same RTL | met |
+| mutants | sign-off's bars | top 96.7% (control 85.0%), engine 96.7% (90.0%); the survivors and the arguments for them are in record B3 | same RTL | met |
+| cells | ceilings of 70,000 (engine) and 60,000 (top) synthesized, at 1.5 times | 38,664 per engine and 30,138 at the top synthesized; 51,685 and 68,106 placed (E5, T11) | 68,106 placed, none added | met |
 
 ## Documents
 
@@ -48,6 +50,7 @@ layout of commit `3f28275` (T9), the engine's from commit `0238ec7` (E4), and ea
 | `doc/specification.rst` | the specification: units, pipeline, memories and port schedule, floorplans and clock trees, RTL freeze |
 | `doc/interface.rst` | ports, beat formats, registers, results, resets and the outcome where requests meet |
 | `doc/design_review.rst` | the review cases, their fixes and the tests that cover them |
+| `doc/integration.rst` | what chip integration needs of both revisions: views, pins, clocks, resets, test, power |
 | `runs/README.rst` | the table of runs and a record of each run that decided something |
 | `tools/README.rst` | the synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
 
@@ -61,9 +64,10 @@ README's pictures, and the sign-off command `signoff`, which judges every level 
 |---|---|
 | `make test` | the CI check: sign-off's lock, design and bench checks at both levels (with coverage and mutants at the top), both levels through detailed routing, the early sign-off of each placed level, the floorplan and scan check, the slack and router checks against `signoff/pending`, and equivalence of the last netlist with the RTL |
 | `make place-engine`, `make final-top` | one level through a stage; every stage saves its database under `build/LEVEL/` and reruns only when the content of its inputs changes |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level and the project's own scripts |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then the sign-off command on `me_engine`, `me_top` and `me_top_eco` and the project's own scripts (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make check-own`, `make check-own-bad` | the project's own scripts (four-state reset check, scan shift, SLVT share, IR-drop split, flat timing), and each of them on a bad input, where it must fail |
-| `make handoff` | the hand-off views of both levels: GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC |
+| `make handoff` | the hand-off views of both levels and of the ECO revision: GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC |
+| `make eco-top` | the ECO revision: the scripted stage in `eco/` on the base's routed top, its stream and its timing in each mode |
 
 `.ci/run` installs what the project uses and runs `make test`.
 
@@ -74,7 +78,8 @@ README's pictures, and the sign-off command `signoff`, which judges every level 
 | `rtl/` | SystemVerilog RTL, one module per file; `me_pkg.sv` holds `CANDIDATE_COLUMNS` and the shared types |
 | `model/` | the bit-exact reference model |
 | `tb/` | the top-level testbench, the four-state reset bench and the simulation models of the two SRAM macros |
-| `constraints/` | SDC of each level by mode |
+| `constraints/` | SDC of each level by mode, and of the ECO revision |
+| `eco/` | the ECO revision's scripted stage on the base's routed top |
 | `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts of each level |
 | `tools/` | everything specific to the team's tools |
 | `scripts/` | the floorplan check, pictures and the GDS merge |

@@ -146,10 +146,14 @@ check-own:
 
 # the same checks on the ECO revision, whose RTL is the base's, so the four-state check is not repeated
 check-own-eco:
-	@$(MAKE) --no-print-directory check-scan-top check-slvt check-ir-split check-flat-timing \
-	  CHECK_TOP_NETLIST=$(BUILD)/me_top_eco/6_final.v IR_TOP=me_top_eco FLAT_SDC=constraints/me_top_eco_func.sdc \
-	  FLAT_TOP_NETLIST=$(call signoff_or_flow,me_top_eco,layout/final.v,6_final.v) \
-	  FLAT_TOP_SPEF=$(call signoff_or_flow,me_top_eco,parasitics/SS.spef,6_final.spef) CHECKS_WORK=$(CHECKS_WORK)/eco
+	@status=0; \
+	for step in check-scan-top check-slvt check-ir-split check-flat-timing; do \
+	  $(MAKE) --no-print-directory $$step CHECK_TOP_NETLIST=$(BUILD)/me_top_eco/6_final.v IR_TOP=me_top_eco \
+	    FLAT_SDC=constraints/me_top_eco_func.sdc FLAT_TOP_NETLIST=$(call signoff_or_flow,me_top_eco,layout/final.v,6_final.v) \
+	    FLAT_TOP_SPEF=$(call signoff_or_flow,me_top_eco,parasitics/SS.spef,6_final.spef) CHECKS_WORK=$(CHECKS_WORK)/eco \
+	    || { echo "check-own-eco: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 check-own-bad:
 	@status=0; \

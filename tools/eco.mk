@@ -115,7 +115,8 @@ check-eco-disturbance: $(ECO_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.odb
 	@$(call eco_disturbance_run,$(ECO_DIR)/6_final.def)
 
 # sign-off by the installed command, outside CI; the engine's own and the base revision's must have run first
-signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_BASE_DIR)/power_sources.toml
+signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_BASE_DIR)/power_sources.toml $(ECO_ENGINE_VIEWS)/me_engine_ss.lib \
+  $(ECO_ENGINE_VIEWS)/me_engine_tt.lib $(ECO_ENGINE_VIEWS)/me_engine_ff.lib $(ECO_ENGINE_VIEWS)/me_engine.lef
 	signoff run $(ECO_CONFIG) -D power_sources=$(ECO_BASE_DIR)/power_sources.toml -D base_build=$(ECO_BASE_DIR) \
 	  -D eco_build=$(ECO_DIR) -D engine_views=$(ECO_ENGINE_VIEWS) -D engine_gds=$(ECO_ENGINE_GDS) $(SIGNOFF_FLAGS)
 

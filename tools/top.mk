@@ -243,8 +243,10 @@ bench-top:
 early-top: $(TOP_DIR)/3_place.odb $(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB_TT)
 	signoff run $(TOP_CONFIG) --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/me_top.early
 
-# the whole sign-off of the routed top, outside CI; the engine's own must have run first
-signoff-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/power_sources.toml
+# the whole sign-off of the routed top, outside CI; the engine's own must have run first, and the engine's views
+# of every corner, the typical one too, must stand
+signoff-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/power_sources.toml $(ENGINE_LIB_SS) $(ENGINE_LIB_TT) $(ENGINE_LIB_FF) \
+  $(ENGINE_LEF)
 	signoff run $(TOP_CONFIG) -D power_sources=$(TOP_DIR)/power_sources.toml $(SIGNOFF_FLAGS)
 
 images-top: $(TOP_DIR)/3_place.odb

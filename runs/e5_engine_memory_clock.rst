@@ -60,3 +60,8 @@ mutant survivors of E4, which were being written at the time.
 With the T9 top still in place, the flat check then read 111.8 ps of skew over all sinks (was 140.8 ps on the flow's
 parasitics). The memories' own spread stays wide, 96 ps derated, because each memory's buffer drives a wire of up to
 100 um to the clock pin on the macro's west edge.
+
+The release bars: ``signoff run signoff/me_engine.toml --release`` on the same build (commit ``68c1bac``) ended
+``SIGNOFF PASS me_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. A first attempt,
+started beside a clean rebuild and the CI rehearsal, lost its routing check to the kernel's out-of-memory kill
+(``openroad exited with -9``) and was stopped.

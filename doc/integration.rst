@@ -164,6 +164,6 @@ Differences between the revisions
 
 The ECO revision differs from the base in the result pins (edge, layer and order above), in the port buffers of
 those pins, which moved next to them, and in up to 4% of the top's cells, which were resized or moved. No flop or
-clock cell changed, no cell was added, the engines are the same layouts, and the two netlists are proved
+clock cell changed, 21 hold buffers were added, the engines are the same layouts, and the two netlists are proved
 equivalent. Every latency is unchanged. The ECO's own sign-off configuration, limits and figures are in
 ``signoff/me_top_eco.toml`` and the run table.

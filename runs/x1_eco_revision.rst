@@ -37,6 +37,9 @@ timing.
 
 .. code-block:: text
 
+   eco_disturbance: cells added 21, 0.03% (first hold59743, hold59744, hold59745)
+   eco_disturbance: cells resized 130, 0.19% (first _46004_, _46402_, _48529_)
+   eco_disturbance: cells moved 203, 0.30% (first _51513_, input16821, load_slew35758)
    eco_disturbance: cells removed 0, 0.00%
    eco_disturbance: cells added, resized or moved 345, 0.51% of the top's instances
    eco_disturbance: flops added 0

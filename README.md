@@ -41,7 +41,7 @@ ECO revision is built and proved equivalent to the base; its figures are in the 
 | scan | under 1,000 flops an engine chain, 4,000 a top chain | see C1 | see C1 | see C1 |
 | testbench, coverage | all runs pass | 10 of 10 runs; lines 99.7%, branches 99.2% at the top | same RTL | met |
 | mutants | sign-off's bars | top 96.7% (control 85.0%), engine 96.7% (90.0%); the survivors and the arguments for them are in record B3 | same RTL | met |
-| cells | ceilings of 70,000 (engine) and 60,000 (top) synthesized, at 1.5 times | 38,664 per engine and 30,138 at the top synthesized; 51,685 and 68,106 placed (E5, T11) | 68,106 placed, none added | met |
+| cells | ceilings of 70,000 (engine) and 60,000 (top) synthesized, at 1.5 times | 38,664 per engine and 30,138 at the top synthesized; 51,685 and 68,106 placed (E5, T11) | 68,127 placed, 21 hold buffers added | met |
 
 ## Documents
 

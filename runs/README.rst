@@ -209,3 +209,23 @@ first column.
      - 0
      - 68,106
      - 179,637 with engines
+   * - X1 (``x1_eco_revision.rst``)
+     - ``me_top_eco``
+     - ECO stage on the T11 base, GDS, disturbance and equivalence
+     - +1.87 (flow)
+     - 0
+     - +0.32 (FF, flow)
+     - 0
+     - 0
+     - 68,127
+     - 345 cells disturbed, 0.51%
+   * - C1 (``c1_clean_signoff.rst``)
+     - all levels, both revisions
+     - ``make signoff`` from a clean checkout
+     - see the record
+     - 
+     - 
+     - 0
+     - 0
+     - 51,685 and 68,106
+     - layouts equal to E5 and T11

@@ -1,0 +1,44 @@
+C1: make signoff from a clean checkout
+======================================
+
+Commit ``a69e1bd`` was cloned into an empty folder with an empty build folder, and ``make signoff
+SIGNOFF_FLAGS=--record`` ran there: every level of both revisions from RTL to GDS, the sign-off command on
+``me_engine``, ``me_top`` and ``me_top_eco``, the ECO equivalence proof and the project's own checks. The engine's
+and the top's routed DEFs came out byte for byte equal to those of E5 and T11 in the working tree. The clone has no
+``../shared/lock``, so the command's lock check had nothing to compare there; it passes in the working tree.
+
+The run found a fault of the make rules: the top's flow reads only the engine's SS and FF views, so nothing built the
+typical view, and the top's whole sign-off stopped on it at every check that loads the corners (``error run: corner
+TT: there is no file build/me_engine/views/me_engine_tt.lib``). The rules now make both sign-off targets depend on
+the engine's views of every corner (commit ``854d287``). In the clone the view was built with that rule, and the
+top's and the ECO's whole sign-off runs were repeated there with ``--record``. They ran side by side, to finish within
+the session, and the ECO's first repeat was killed when memory ran out; its last repeat ran with ``-j 2`` under a
+watch that would stop it before the top's run.
+
+.. code-block:: text
+
+   SIGNOFF PASS me_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   (me_top and me_top_eco: below)
+
+The project's own checks in the clone:
+
+.. code-block:: text
+
+   XSTATE PASS
+   scan: 10714 of 10714 scan flops on 12 traced chains, the longest 893 (limit: under 1000)      SCAN PASS
+   scan: 94078 of 94078 scan flops on 33 traced chains, the longest 2937 (limit: under 4000),
+         8 flops without scan at this level                                                      SCAN PASS
+   slvt: block: 114286 of 481586 cells SLVT, 23.73% (limit 28%)                                  SLVT PASS
+   flat: setup WNS 6.0 ps, hold WNS 14.5 ps
+   flat: all 94035 flops on clk: insertion delay 352.5 to 463.0 ps, skew 110.4 ps                 FLAT PASS
+   flat: 93963 flipflops alone: insertion delay 366.7 to 463.0 ps, skew 96.3 ps
+   flat: 72 memories alone: insertion delay 352.5 to 460.4 ps, skew 107.8 ps
+   ECO: cells added, resized or moved 345, 0.51% of the top's instances; clock cells changed 0   ECO_DISTURBANCE PASS
+   ECO: eqcheck Verdict: EQUIVALENT (exit 0), register by register, engines compared at their pins
+   ECO: slvt: block: 114294 of 481607 cells SLVT, 23.73%                                         SLVT PASS
+   ECO: scan: 94078 of 94078 scan flops on 33 traced chains, the longest 2937                   SCAN PASS
+
+The flat check reads each level's netlist and parasitics as the sign-off command extracted them where that run has
+written them, so it reads 110.4 ps of skew here against the 104.5 ps of T11 on the flow's parasitics. The IR-split
+check failed at first in both revisions for want of the top's report, since the top's first run had stopped; it was
+repeated after the top's run.

@@ -30,15 +30,15 @@ ECO revision is built and proved equivalent to the base; its figures are in the 
 | result budget and edge | 45% north base, 50% east ECO | met (T11) | east edge, M4, met (C1) | met |
 | throughput | 96 candidates in 32 cycles | 96.00, and the workload run now fails below 99% of it (E5, T11) | same RTL | met |
 | last window read to `result_valid` | 14 cycles | 8 in the engine plus at most 6 at the top, held by assertions in every bench run | unchanged | met |
-| clock insertion delay across the hierarchy | 650 ps | 345.1 to 449.5 ps at SS with derates (T11, flat script) | see C1 | met |
-| clock skew across the hierarchy, every sink | 120 ps | 104.5 ps over all sinks, memories included; 89.7 ps over the flip-flops (T11, flat script) | see C1 | met |
+| clock insertion delay across the hierarchy | 650 ps | 352.5 to 463.0 ps at SS with derates (C1, flat script on sign-off's parasitics; 345.1 to 449.5 ps on the flow's, T11) | see C1 | met |
+| clock skew across the hierarchy, every sink | 120 ps | 110.4 ps over all sinks, memories included; 96.3 ps over the flip-flops (C1, flat script; 104.5 ps on the flow's parasitics, T11) | see C1 | met |
 | static IR drop | 0.6% engine, 1.9% top | engine 0.30% (E5); top 1.43% VDD, 1.50% VSS (T10) | see C1 | met |
-| SLVT share | 28% of cells | see C1 | see C1 | see C1 |
+| SLVT share | 28% of cells | 23.73% of 481,586 cells (C1) | 23.73% of 481,607 cells (C1) | met |
 | ECO disturbance | 4% of the top's instances, no new flop, no changed clock cell | | 345 cells, 0.51% of 68,106; no flop added; 0 of 432 clock cells changed | met |
-| ECO equivalence | the ECO netlist equals the base's | | proved, register by register (C1) | met |
+| ECO equivalence | the ECO netlist equals the base's | | proved register by register, engines compared at their pins (C1) | met |
 | engine outline | 2:1 at 62% starting utilization, die at most 21,404 um2 | die 206.442 x 103.680 um, 21,404 um2 | same | met |
 | top outline | 4:1, channels at most 12 um, die at most 269,860 um2 | die 1038.960 x 259.740 um, 269,860 um2, channels 10.422 um | same | met |
-| scan | under 1,000 flops an engine chain, 4,000 a top chain | see C1 | see C1 | see C1 |
+| scan | under 1,000 flops an engine chain, 4,000 a top chain | 12 engine chains of at most 893, 33 top chains of at most 2,937, every chain shifted; the 8 reset synchronizer flops have no scan twin (C1) | same (C1) | met |
 | testbench, coverage | all runs pass | 10 of 10 runs; lines 99.7%, branches 99.2% at the top | same RTL | met |
 | mutants | sign-off's bars | top 96.7% (control 85.0%), engine 96.7% (90.0%); the survivors and the arguments for them are in record B3 | same RTL | met |
 | cells | ceilings of 70,000 (engine) and 60,000 (top) synthesized, at 1.5 times | 38,664 per engine and 30,138 at the top synthesized; 51,685 and 68,106 placed (E5, T11) | 68,127 placed, 21 hold buffers added | met |

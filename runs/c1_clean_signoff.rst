@@ -18,7 +18,38 @@ watch that would stop it before the top's run.
 .. code-block:: text
 
    SIGNOFF PASS me_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   (me_top and me_top_eco: below)
+
+   me_top, repeated:
+   OPEN  slack        37 of 39 items passed
+           fail hold/func/FF: -0.005034 ns (at least 0), pred_data[23] to u_dispatch.pred_in_data[23]$_DFF_P_/D;
+                1 of 19696 endpoints miss [open: me_top:slack:hold/*/FF]   (the same in shift)
+   PASS  ir           2 of 2 items passed   drop/VDD 1.4307 %, drop/VSS 1.5026 % (at most 1.9)
+   PASS  drc          3 of 3 items passed   (541 of 2,704 windows; 749,287 markers in 18 rules that stock blocks break)
+   PASS  power, lvs, routing, gatesim, equiv, rtl, clocks, electrical, mutants, coverage, levels, goals
+   SIGNOFF OPEN me_top (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt,
+   faults, record
+
+.. list-table:: Figures of the top's report
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS
+     - +9.0 ps
+   * - hold slack, FF
+     - -5.0 ps (one endpoint, listed)
+   * - clock arrival at SS, skew at the top's registers, port skew, clock slew
+     - 419.7 ps, 20.8 ps, 10.5 ps, 28.5 ps
+   * - static drop, VDD / VSS
+     - 1.43% / 1.50% (engine 0.30%, sum 1.80% of 2.5%)
+   * - power
+     - 627.6 mW
+   * - cells
+     - 30,138 synthesized, 68,106 placed; 339,343 synthesized with the eight engines
+   * - wire
+     - 978,441 um
+   * - mutants killed, all and control; line and branch coverage
+     - 96.7%, 85.0%; 99.7%, 99.2%
 
 The project's own checks in the clone:
 
@@ -40,5 +71,5 @@ The project's own checks in the clone:
 
 The flat check reads each level's netlist and parasitics as the sign-off command extracted them where that run has
 written them, so it reads 110.4 ps of skew here against the 104.5 ps of T11 on the flow's parasitics. The IR-split
-check failed at first in both revisions for want of the top's report, since the top's first run had stopped; it was
-repeated after the top's run.
+check failed at first in both revisions for want of the top's report, since the top's first run had stopped. Repeated
+after the top's run, it passes for the base: ``ir: sum of 2 levels: 1.800% (limit 2.5%)``, ``IR PASS``.

@@ -4,32 +4,33 @@ me_engine,bench_measure_from_ns,1159.2
 me_engine,bench_measure_to_ns,1958.9
 me_engine,bench_row_change_cycles,482
 me_engine,bench_scores_per_32_cycles,96
-me_engine,cell_area_um2,8347.41
+me_engine,cell_area_um2,8382.09
 me_engine,core_area_um2,21070.1
 me_engine,die_area_um2,21403.9
 me_engine,excepted_endpoints,0
 me_engine,exceptions,4
-me_engine,hold_slack_ns,0.013239
+me_engine,hold_slack_ns,0.010334
 me_engine,period_ns,0.714
-me_engine,power_mw,74.6898
-me_engine,setup_slack_ns,0.023002
+me_engine,power_mw,75.0074
+me_engine,setup_slack_ns,0.026226
 me_engine,synth_cells,38664
 me_engine,timed_endpoints,44698
-me_engine,wire_length_um,365424
+me_engine,wire_length_um,362530
 me_top,bench_cycles,4132
 me_top,bench_measure_from_ns,1159.2
 me_top,bench_measure_to_ns,1958.9
 me_top,bench_row_change_cycles,482
 me_top,bench_scores_per_32_cycles,96
-me_top,cell_area_um2,8302.45
+me_top,cell_area_um2,8134.18
 me_top,core_area_um2,264268
 me_top,die_area_um2,269859
 me_top,excepted_endpoints,484
 me_top,exceptions,14
-me_top,hold_slack_ns,0.001792
+me_top,hold_slack_ns,-0.005034
 me_top,max_delays_ns,30.714
 me_top,period_ns,0.714
-me_top,setup_slack_ns,0.006525
-me_top,synth_cells,29434
+me_top,power_mw,627.632
+me_top,setup_slack_ns,0.008953
+me_top,synth_cells,30138
 me_top,timed_endpoints,39828
-me_top,wire_length_um,976772
+me_top,wire_length_um,978441

@@ -73,3 +73,20 @@ The flat check reads each level's netlist and parasitics as the sign-off command
 written them, so it reads 110.4 ps of skew here against the 104.5 ps of T11 on the flow's parasitics. The IR-split
 check failed at first in both revisions for want of the top's report, since the top's first run had stopped. Repeated
 after the top's run, it passes for the base: ``ir: sum of 2 levels: 1.800% (limit 2.5%)``, ``IR PASS``.
+
+The ECO revision's flat check (flow's parasitics, ``constraints/me_top_eco_func.sdc``) fails on setup, and is listed:
+
+.. code-block:: text
+
+   flat: setup WNS -21.7 ps, hold WNS 16.7 ps         u_west_reset.second_stage$_DFF_PP0_ to fill_ready
+   flat: all 94035 flops on clk: insertion delay 345.1 to 449.5 ps, skew 104.4 ps
+   FLAT FAIL
+
+The ECO's first whole run in the clone was killed for memory after these lines, which it had already given:
+
+.. code-block:: text
+
+   OPEN  slack        37 of 39 items passed
+           fail hold/func/FF: -0.005214 ns (at least 0), pred_data[23] to u_dispatch.pred_in_data[23]$_DFF_P_/D;
+                1 of 19696 endpoints miss [open: the ECO revision keeps the base's predictor inputs ...]
+   PASS  equiv, structure, crossings, electrical, parasitics, coverage, corners, bench, design, size, placement

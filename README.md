@@ -14,25 +14,35 @@ broadcasts the fill, dispatches batches by credit, merges the returns and holds 
 
 ## State
 
-The RTL is frozen (see the specification, section RTL freeze). The engine is signed off: its whole sign-off run ends
-`SIGNOFF PASS` (E5). The block is **not signed off**. The top's whole sign-off passes every check but hold at FF,
-which one predictor input misses by 5.0 ps (T11, listed in `signoff/pending`), and the project's own checks pass. The
-ECO revision is built and proved equivalent to the base; its figures are in the table below. Run C1, one
-`make signoff` from a clean checkout, is recorded in `runs/`.
+Release 1.0 is built from the design and flow of commit `a69e1bd`, on which run C1 ran `make signoff` from a clean
+checkout. The commits after it add records, pending rows, figures and a dependency of the sign-off rules on the
+engine's typical view, and change no input of any layout. The RTL is frozen (see the specification, section RTL
+freeze).
+
+- `me_engine` is signed off: `SIGNOFF PASS` in C1 and E5, and with `--release` (E5).
+- `me_top`, the base revision, is **not signed off**. Its whole sign-off is `SIGNOFF OPEN` (C1): every check passes
+  but hold at FF, which one predictor input misses by 5.0 ps, listed in `signoff/pending` with its attempts. The
+  project's own checks pass (C1).
+- `me_top_eco`, the ECO revision, is **not signed off**: it keeps the same predictor hold miss, listed in
+  `signoff/pending`, and the flat timing check reads -21.7 ps on `fill_ready` at its 52% budget, also listed. Its
+  disturbance, equivalence, scan and SLVT checks pass (C1); its whole sign-off result is in record C1.
+
+So the block is not signed off. The figures below name their runs; each run has its record in `runs/`.
 
 ## Targets and measured results
 
 | target (specification) | limit | base revision | ECO revision | state |
 |---|---|---|---|---|
 | core clock at SS, engine | 714 ps | sign-off setup +26.2 ps (SS), hold +10.3 ps (FF), every check passed (E5) | same engine | signed off |
-| core clock at SS, top, routed | 714 ps, hold at FF | setup +9.0 ps (SS), hold -5.0 ps at FF on `pred_data[23]` (T11, sign-off) | see C1 | open |
+| core clock at SS, top, routed | 714 ps, hold at FF | setup +9.0 ps (SS), hold -5.0 ps at FF on `pred_data[23]`, one endpoint (C1, sign-off) | hold -5.2 ps at FF on the same input (C1, sign-off) | open |
 | fill input budget | 45% base, 52% ECO | met at sign-off (T11) | met at sign-off (C1) | met |
 | result budget and edge | 45% north base, 50% east ECO | met (T11) | east edge, M4, met (C1) | met |
 | throughput | 96 candidates in 32 cycles | 96.00, and the workload run now fails below 99% of it (E5, T11) | same RTL | met |
 | last window read to `result_valid` | 14 cycles | 8 in the engine plus at most 6 at the top, held by assertions in every bench run | unchanged | met |
-| clock insertion delay across the hierarchy | 650 ps | 352.5 to 463.0 ps at SS with derates (C1, flat script on sign-off's parasitics; 345.1 to 449.5 ps on the flow's, T11) | see C1 | met |
-| clock skew across the hierarchy, every sink | 120 ps | 110.4 ps over all sinks, memories included; 96.3 ps over the flip-flops (C1, flat script; 104.5 ps on the flow's parasitics, T11) | see C1 | met |
-| static IR drop | 0.6% engine, 1.9% top | engine 0.30% (E5); top 1.43% VDD, 1.50% VSS (T10) | see C1 | met |
+| clock insertion delay across the hierarchy | 650 ps | 352.5 to 463.0 ps at SS with derates (C1, flat script on sign-off's parasitics; 345.1 to 449.5 ps on the flow's, T11) | 345.1 to 449.5 ps (C1, flow's parasitics) | met |
+| clock skew across the hierarchy, every sink | 120 ps | 110.4 ps over all sinks, memories included; 96.3 ps over the flip-flops (C1, flat script; 104.5 ps on the flow's parasitics, T11) | 104.4 ps (C1, flow's parasitics) | met |
+| flat setup across the hierarchy | no negative slack | +6.0 ps (C1) | -21.7 ps on `fill_ready` at 52% (C1, flow's parasitics), listed | ECO open |
+| static IR drop | 0.6% engine, 1.9% top | engine 0.30% (E5, C1); top 1.43% VDD, 1.50% VSS, sum 1.80% (C1) | the base's grid; the ECO's own run is in record C1 | met for the base |
 | SLVT share | 28% of cells | 23.73% of 481,586 cells (C1) | 23.73% of 481,607 cells (C1) | met |
 | ECO disturbance | 4% of the top's instances, no new flop, no changed clock cell | | 345 cells, 0.51% of 68,106; no flop added; 0 of 432 clock cells changed | met |
 | ECO equivalence | the ECO netlist equals the base's | | proved register by register, engines compared at their pins (C1) | met |

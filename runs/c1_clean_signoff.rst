@@ -90,3 +90,16 @@ The ECO's first whole run in the clone was killed for memory after these lines, 
            fail hold/func/FF: -0.005214 ns (at least 0), pred_data[23] to u_dispatch.pred_in_data[23]$_DFF_P_/D;
                 1 of 19696 endpoints miss [open: the ECO revision keeps the base's predictor inputs ...]
    PASS  equiv, structure, crossings, electrical, parasitics, coverage, corners, bench, design, size, placement
+
+The ECO's repeat with ``-j 2`` was still running when the session ended. What it had given by then (after 2,367 s):
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed      (clock tree, logic and outline against the base's routed layout)
+   OPEN  slack        37 of 39 items passed    hold/func/FF and hold/shift/FF: -0.005214 ns, pred_data[23] [open]
+   PASS  ir           2 of 2 items passed
+   PASS  size, structure, design, equiv, crossings, grid, lvs, placement, power, macros, rtl, electrical,
+         parasitics, corners, bench, constrained, exceptions, clocks, sdc, coverage
+   (not finished: gatesim, mutants, routing, drc, levels, goals, record)
+
+So the ECO revision's verdict, and its rows of ``runs/signoff.csv``, are not in this record.

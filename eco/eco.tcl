@@ -44,9 +44,53 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
 # faster than their extraction here, so setup is repaired with a margin that leaves sign-off some picoseconds.
 set eco_setup_margin 6
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# The output ports must also meet their budgets in flat timing, which counts them from the mean arrival over every
+# register, the engines' included, and gives no credit for the clock path that a launching top register shares with
+# the top's own registers. On the first ECO layout (run C1) flat timing read fill_ready 35.1 ps and result_data[41]
+# 26.4 ps worse than this session did, and a repair that tightened only the revised ports took pred_ready to -8.1 ps
+# in flat timing (run X2). Every output budget on clk is therefore repaired here with that difference and some
+# picoseconds more, and then set back. The budgets are read from the constraints as this session holds them, and
+# are counted from the register that is nearest the mean now that the wires are read (the constraints chose theirs
+# before). No new register and no clock cell may change, so registers are not copied and the clock network stays
+# held.
+set eco_flat_allowance 40
+set budget_file $::env(OUT_DIR)/6_final_budgets.sdc
+write_sdc $budget_file
+set output_budgets {}
+set channel [open $budget_file]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^set_output_delay (\S+) -clock \[get_clocks \{clk\}\] -max .*\[get_ports \{(.+)\}\]$} $line -> budget port]} {
+        dict set output_budgets $port $budget
+    }
+}
+close $channel
+if {![dict exists $output_budgets fill_ready] || ![dict exists $output_budgets result_valid]} {
+    error "eco: the output budgets were not found in $budget_file"
+}
+set flat_arrival [at_mean_arrival clk]
+dict for {port budget} $output_budgets {
+    set_output_delay {*}$flat_arrival -max [expr {$budget + $eco_flat_allowance}] [get_ports $port]
+}
+puts "eco: [dict size $output_budgets] output budgets on clk repaired with $eco_flat_allowance ps for flat timing"
+repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
+dict for {port budget} $output_budgets {
+    set_output_delay {*}$flat_arrival -max $budget [get_ports $port]
+}
 # Hold is repaired only where it fails. With the flow's margin, hold repair buffered predictor inputs that the
 # rerouted result nets had taken just under it, and cost their setup 11 ps.
 repair_timing -hold -hold_margin 0
+
+# The sign-off command reads the hold of the predictor inputs at FF about 6 ps worse than this session (run C1:
+# pred_data[23] +0.5 ps here, -5.2 ps there), and their setup at SS about 9 ps better (+22.4 here, +31.7 there).
+# Their hold is therefore repaired once more with that allowance, on their own budgets from the constraints, which
+# are then set back. The repair may take setup slack that this session reads as short, since sign-off reads it
+# about 9 ps better; without that leave it resized three cells and left pred_data[23] as it was (run X2).
+set eco_pred_hold_allowance 7
+set pred_inputs [get_ports -filter "direction == input" pred_*]
+set_input_delay {*}$::core_arrival -min [expr {-$eco_pred_hold_allowance}] $pred_inputs
+repair_timing -hold -hold_margin 0 -allow_setup_violations
+set_input_delay {*}$::core_arrival -min 0 $pred_inputs
 legalize_changed $start_cells
 route_changed $start_nets $lowest $highest $::env(OUT_DIR)/6_final_route_drc.rpt
 check_antennas -report_file $::env(OUT_DIR)/6_final_antenna.rpt

@@ -167,7 +167,10 @@ Cases found in layout and sign-off
      - The top's layout aims at the table timing that sign-off uses, so that its hold repair adds no more delay than
        sign-off asks for, and keeps a hold margin of 2 ps. At T7, with a margin of 5 ps, 12 predictor inputs missed
        setup by up to 15.4 ps and hold by up to 3.8 ps. Since T8 they meet both, with a few picoseconds to spare.
-     - sign-off ``slack``, runs T7 to T9
+       Sign-off reads their hold at FF about 6 ps worse than the flow and their setup at SS about 9 ps better, so
+       since T12 the routed repair gives them one more hold round with a 7 ps allowance, which may take setup slack
+       that the flow reads as short.
+     - sign-off ``slack``, runs T7 to T9, T12
    * - 19
      - The engines clocked their memories about 80 ps ahead of their registers, for read time and fewer hold buffers.
        The skew limit counts every sink of the core clock, so the memories alone made the skew 145.3 ps across the
@@ -192,3 +195,13 @@ Cases found in layout and sign-off
      - The top's registers are aimed 15 ps after the engine registers' middle, and the top's hold margin is 7 ps. A
        wider wire rule on the trunk made the routed legs slower and was dropped.
      - sign-off ``slack``, runs T10 and T11
+   * - 22
+     - The ECO raises the fill budget (inputs and ``fill_ready``) to 52% and puts the result outputs at 50%. Flat timing counts an output's
+       budget from the mean arrival over every register, most of them in the engines, and gives no credit for the
+       clock path that the launching top register shares with the top's registers. It read the ECO's ``fill_ready``
+       at -21.7 ps and ``result_data[41]`` at -19.2 ps, 26 to 35 ps worse than the ECO's own timing.
+     - high
+     - The ECO repairs setup once more with every output budget on ``clk`` 40 ps tighter, then sets them back. Flat
+       timing reads +4.4 ps on the flow's parasitics; tightening only the revised ports had taken ``pred_ready`` to
+       -8.1 ps there.
+     - ``make check-own-eco``, runs X2 and C2

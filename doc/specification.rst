@@ -528,7 +528,10 @@ the engine pins, which are earlier by the engine's tree. The 15 ps allow for the
 each, whose delay sign-off reads up to 20 ps longer at FF than the flow, which makes the engine pins later and takes
 hold from the paths into the engines. The setup and hold uncertainties, 20 ps and 8 ps in every mode, come on
 top of the propagated clocks, and no skew is taken out of them. Port delays are set against the mean clock arrival at
-the level's registers, so insertion delay takes nothing from the port budgets.
+the level's registers, so insertion delay takes nothing from the port budgets. Sign-off reads the hold of the
+predictor inputs at FF about 6 ps worse than the layout flow and their setup at SS about 9 ps better, so the top's
+routed repair gives them one more hold round with their hold budgets 7 ps tighter, which may take setup slack that
+the flow reads as short (run T12).
 
 The engine's tree is built from ``clk`` at the middle of the north edge with ``BUFx4`` to ``BUFx16f`` (root
 ``BUFx16f``), clusters of at most 24 flops within 30 um and a skew bound of 20 ps. Clock gates are leaves of the tree,
@@ -640,3 +643,9 @@ margin of 6 ps, for the estimated wires of the nets that it changes, and hold on
 cells that kept their master and place are locked while the others are legalized, the nets whose pins changed or moved
 lose their wires, and incremental global routing and detailed routing follow. The fill cells go back after the
 second round, and the layout is extracted again.
+
+Flat timing counts an output budget from the mean arrival over every register, engines included, and gives no credit
+for the clock path that the launching top register shares with the top's registers; on the first ECO layout it read
+the revised outputs 26 to 35 ps worse than the top's own reading (run X2). The second round therefore repairs setup
+once more with every output budget on ``clk`` 40 ps tighter, without copying registers, and then sets the budgets back.
+It also repairs the predictor inputs' hold with the same 7 ps allowance as the base revision's routed repair.

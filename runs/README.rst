@@ -229,3 +229,23 @@ first column.
      - 0
      - 51,685 and 68,106
      - layouts equal to E5 and T11
+   * - X2 (``x2_eco_flat_and_hold.rst``)
+     - ``me_top_eco``
+     - ECO stage on the T11 base, four attempts; flat check, sign-off slack and frozen
+     - +6.3 (sign-off)
+     - 0
+     - +2.1 (FF, sign-off)
+     - 0
+     - 0
+     - 
+     - flat setup -21.7 to +6.9 ps
+   * - T12 (``t12_top_predictor_hold.rst``)
+     - ``me_top``, ``me_top_eco``
+     - GDS, sign-off slack; the ECO on it, flat check, disturbance and equivalence
+     - +7.9 (sign-off); ECO +7.0
+     - 0
+     - +1.2 (FF, sign-off); ECO +1.9
+     - 0
+     - 0
+     - 68,107; ECO 68,129
+     - 618 cells disturbed, 0.91%

@@ -134,6 +134,10 @@ def main():
 
     flops = [name for name in added if SEQUENTIAL.match(eco_top[name][0])]
     print(f"eco_disturbance: flops added {len(flops)}")
+    # A flop that changes size or threshold voltage stays the same register; it is reported, not failed.
+    flops_resized = [name for name in resized if SEQUENTIAL.match(base_top[name][0])]
+    print(f"eco_disturbance: flops resized {len(flops_resized)} (size or threshold voltage)"
+          + (f" (first {', '.join(flops_resized[:3])})" if flops_resized else ""))
     if flops:
         failures.append(f"{len(flops)} new flops, such as {flops[0]}")
 

@@ -80,7 +80,7 @@ def doctor_report(args):
         report = json.loads(source.read_text())
         origin = str(source)
     else:
-        report = {"top": args.name, "verdict": "PASS", "figures": {}, "checks": {}}
+        report = {"name": args.name, "top": args.name, "verdict": "PASS", "figures": {}, "checks": {}}
         origin = "nothing, since the real report is missing"
     report.setdefault("figures", {})["ir_drop_pct"] = args.drop
     report.setdefault("checks", {}).setdefault("ir", {"status": "pass", "items": [], "notes": []})

@@ -39,9 +39,10 @@ def main():
         except (OSError, ValueError) as error:
             failures.append(f"{name}: cannot read {path}: {error}")
             continue
-        top = report.get("top")
-        if top != name:
-            failures.append(f"{path} is the report of {top}, not of {name}")
+        # the configuration's name, which tells the ECO revision from the base; "top" is the design's top module
+        config = report.get("name")
+        if config != name:
+            failures.append(f"{path} is the report of {config}, not of {name}")
             continue
         drop = figure(report, "ir_drop_pct")
         status = report.get("checks", {}).get("ir", {}).get("status", "not run")

@@ -21,16 +21,35 @@ me_top,bench_measure_from_ns,1159.2
 me_top,bench_measure_to_ns,1958.9
 me_top,bench_row_change_cycles,482
 me_top,bench_scores_per_32_cycles,96
-me_top,cell_area_um2,8134.18
+me_top,cell_area_um2,8134.24
 me_top,core_area_um2,264268
 me_top,die_area_um2,269859
 me_top,excepted_endpoints,484
 me_top,exceptions,14
-me_top,hold_slack_ns,-0.005034
+me_top,hold_slack_ns,0.001195
 me_top,max_delays_ns,30.714
 me_top,period_ns,0.714
 me_top,power_mw,627.632
-me_top,setup_slack_ns,0.008953
+me_top,setup_slack_ns,0.007869
 me_top,synth_cells,30138
 me_top,timed_endpoints,39828
 me_top,wire_length_um,978441
+me_top_eco,bench_cycles,4132
+me_top_eco,bench_measure_from_ns,1159.2
+me_top_eco,bench_measure_to_ns,1958.9
+me_top_eco,bench_row_change_cycles,482
+me_top_eco,bench_scores_per_32_cycles,96
+me_top_eco,cell_area_um2,8141.31
+me_top_eco,cells_disturbed,660
+me_top_eco,core_area_um2,264268
+me_top_eco,die_area_um2,269859
+me_top_eco,excepted_endpoints,484
+me_top_eco,exceptions,14
+me_top_eco,hold_slack_ns,0.001918
+me_top_eco,max_delays_ns,30.714
+me_top_eco,period_ns,0.714
+me_top_eco,power_mw,627.692
+me_top_eco,setup_slack_ns,0.007023
+me_top_eco,synth_cells,30138
+me_top_eco,timed_endpoints,39828
+me_top_eco,wire_length_um,985624

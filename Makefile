@@ -159,10 +159,14 @@ handoff: handoff-engine handoff-top handoff-eco
 
 # the layout pictures of doc/images, drawn from the routed DEF of each level and reduced for the README
 .PHONY: doc-images
-doc-images: $(ENGINE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+doc-images: $(ENGINE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb $(BUILD)/me_top_eco/6_final.odb
 	IMAGE_DEF=$(ENGINE_DIR)/6_final.def IMAGE_STEM=$(ENGINE_DIR)/6_final QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/save_image.tcl > $(ENGINE_DIR)/6_final.image.log 2>&1
 	ENGINE_LEF=$(ENGINE_LEF) IMAGE_DEF=$(abspath $(TOP_DIR)/6_final.def) IMAGE_PREFIX=$(abspath $(TOP_DIR)/6_final) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/image.tcl > $(TOP_DIR)/6_final.image.log 2>&1
 	convert $(ENGINE_DIR)/6_final.png -resize 900x -colors 64 doc/images/me_engine_layout.png
 	convert $(TOP_DIR)/6_final_cells.png -resize 1200x -colors 64 doc/images/me_top_layout.png
+	ENGINE_LEF=$(ENGINE_LEF) IMAGE_DEF=$(abspath $(BUILD)/me_top_eco/6_final.def) \
+	  IMAGE_PREFIX=$(abspath $(BUILD)/me_top_eco/6_final) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/top/image.tcl > $(BUILD)/me_top_eco/6_final.image.log 2>&1
+	convert $(BUILD)/me_top_eco/6_final_cells.png -resize 1200x -colors 64 doc/images/me_top_eco_layout.png

@@ -202,6 +202,6 @@ Cases found in layout and sign-off
        at -21.7 ps and ``result_data[41]`` at -19.2 ps, 26 to 35 ps worse than the ECO's own timing.
      - high
      - The ECO repairs setup once more with every output budget on ``clk`` 40 ps tighter, then sets them back. Flat
-       timing reads +4.4 ps on the flow's parasitics; tightening only the revised ports had taken ``pred_ready`` to
-       -8.1 ps there.
+       timing reads +4.6 ps on the sign-off command's parasitics (C2); tightening only the revised ports had taken
+       ``pred_ready`` to -8.1 ps there.
      - ``make check-own-eco``, runs X2 and C2

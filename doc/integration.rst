@@ -99,6 +99,12 @@ outside the block.
      - 50% of the 10 ns shift period
      - same
 
+The block's own timing counts these budgets from the mean arrival at the top's registers. Counted instead from the
+mean over every register of the block, engines included, with no credit for clock paths that the launching and
+capturing registers share, as the flat timing check does, every port meets its budget with at least 6.0 ps to spare
+in the base revision and 4.6 ps in the ECO revision (run C2). The ECO reached that for its output ports
+by repairing them with their budgets 40 ps tighter.
+
 Every input is timed with a ``BUFx4`` driver and every output with a 5 fF load.
 
 Clocks and resets
@@ -106,7 +112,8 @@ Clocks and resets
 
 ``clk`` (714 ps) clocks every engine and the top's registers. ``ring_clk`` (20 ns, asynchronous) clocks the register
 ring node in the west hub. Both trees are built inside the block from the south-edge pins. Measured on the routed
-base revision at SS with the 5% derates (flat timing check over both levels, run T11):
+base revision at SS with the 5% derates (flat timing check over both levels on the sign-off command's parasitics,
+run C2; the ECO revision reads the same insertion delay and 110.5 ps of skew):
 
 .. list-table::
    :header-rows: 1
@@ -115,10 +122,10 @@ base revision at SS with the 5% derates (flat timing check over both levels, run
      - value
      - limit
    * - insertion delay of ``clk``, every sink
-     - 345.1 to 449.5 ps
+     - 352.5 to 463.0 ps
      - 650 ps
    * - skew of ``clk``, every flip-flop and memory clock pin
-     - 104.5 ps (89.7 ps over the flip-flops alone)
+     - 110.4 ps (96.3 ps over the flip-flops alone)
      - 120 ps
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through two-flop synchronizers
@@ -147,13 +154,13 @@ feeds each bump at its rail's M9 straps under the 16 um pad.
      - base revision
      - limit
    * - power on the bench workload, typical corner
-     - 627.8 mW, of which 600.1 mW in the engines (75.0 mW each)
+     - 627.6 mW, of which 600.1 mW in the engines (75.0 mW each) (run C2)
      -
    * - static drop in ``me_engine``
-     - 0.30% (run E5)
+     - 0.30% (runs E5, C2)
      - 0.6%
    * - static drop in ``me_top``, VDD / VSS
-     - 1.43% / 1.50% (run T10)
+     - 1.43% / 1.50% (runs T10, C2)
      - 1.9%
 
 The levels' drops add, so the block's worst drop is under 1.8% of the supply against the 2.5% that the chip
@@ -163,7 +170,8 @@ Differences between the revisions
 ---------------------------------
 
 The ECO revision differs from the base in the result pins (edge, layer and order above), in the port buffers of
-those pins, which moved next to them, and in up to 4% of the top's cells, which were resized or moved. No flop or
-clock cell changed, 21 hold buffers were added, the engines are the same layouts, and the two netlists are proved
-equivalent. Every latency is unchanged. The ECO's own sign-off configuration, limits and figures are in
-``signoff/me_top_eco.toml`` and the run table.
+those pins, which moved next to them, and in 618 of the top's cells, 0.91% of its 68,107 instances against a limit of
+4% (run C2): 22 hold buffers added, 407 cells resized, 112 of them flops that changed size or threshold voltage, and
+231 cells moved, 42 of them also resized. No flop was added and no clock cell changed, the engines are the same
+layouts, and the two netlists are proved equivalent. Every latency is unchanged. The ECO's own sign-off
+configuration, limits and figures are in ``signoff/me_top_eco.toml`` and the run table.

@@ -249,3 +249,13 @@ first column.
      - 0
      - 68,107; ECO 68,129
      - 618 cells disturbed, 0.91%
+   * - C2 (``c2_release_signoff.rst``)
+     - all levels, both revisions
+     - ``make signoff`` from a clean checkout, then ``--release`` for each configuration
+     - +7.9 (top), +7.0 (ECO), sign-off
+     - 0
+     - +1.2 (top), +1.9 (ECO), FF, sign-off
+     - 0
+     - 0
+     - 51,685, 68,107 and 68,129
+     - layouts equal to E5, T12 and the ECO on T12

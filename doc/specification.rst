@@ -597,7 +597,7 @@ Result pins
 Each of the 194 result ports is placed beside the registers that drive it or that it feeds, found through the timing
 graph: the 192 ``u_merge.result_data`` registers, ``u_merge.out_valid`` and the east reset synchronizer for
 ``result_valid``, and ``u_merge.out_valid`` and the two release registers for ``result_ready``. A port's height is the
-mean height of its registers, and these span y 193.185 to 256.365 um in the base revision of run T11.
+mean height of its registers, and these span y 193.185 to 256.365 um in the base revision of runs T11 and T12.
 
 .. list-table::
    :header-rows: 1
@@ -629,8 +629,9 @@ The buffer that ``buffer_ports`` put on each result port follows its pin to the 
 Disturbance
 ~~~~~~~~~~~
 
-The base revision's routed top holds 68,106 instances on signal nets besides the eight engines. Tap, fill and decap
-cells have no signal pin and are not counted. 4% of the 68,106 is 2,724 cells, the most that the ECO may add, resize or
+The base revision's routed top holds 68,106 instances on signal nets besides the eight engines in run T11, and
+68,107 in run T12, the base of release 1.0. Tap, fill and decap cells have no signal pin and are not counted. 4% of
+either is 2,724 cells, the most that the ECO may add, resize or
 move. The clock network runs from ``clk`` and ``ring_clk`` through buffers, inverters and clock gates to the clock
 pins of registers and engines, and none of its 432 cells may change master, place or loads. The sign-off configuration holds
 ``cells_added``, ``cells_resized`` and ``cells_moved`` and their sum to 2,724, so a cell that is resized and moved counts

@@ -9,49 +9,57 @@ broadcasts the fill, dispatches batches by credit, merges the returns and holds 
 
 ![me_top routed, engines in two rows around the spine](doc/images/me_top_layout.png)
 
-`me_top` routed (run T8), drawn by `make doc-images`, which also draws `doc/images/me_engine_layout.png`.
-`doc/images/me_top_ir_vss.png` is the VSS drop map of run T10 at M7, drawn by `scripts/ir_map.tcl`.
+`me_top` routed (run T12, the base revision of release 1.0), drawn by `make doc-images`, which also draws
+`doc/images/me_engine_layout.png` (E5) and `doc/images/me_top_eco_layout.png` (the ECO revision of C2).
+`doc/images/me_top_ir_vss.png` is the VSS drop map of run T10 at M7, drawn by `scripts/ir_map.tcl`; the grid and
+the drops are the same in T12 and C2.
 
 ## State
 
-Release 1.0 is built from the design and flow of commit `a69e1bd`, on which run C1 ran `make signoff` from a clean
-checkout. The commits after it add records, pending rows, figures and a dependency of the sign-off rules on the
-engine's typical view, and change no input of any layout. The RTL is frozen (see the specification, section RTL
-freeze).
+Release 1.0 is built from the design and flow of commit `2592964`, on which run C2 ran `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout. The same checkout, moved to commit `e8e9725` (the IR-split check's
+fix, below) on the same build, then ran `--release` for each configuration and `make handoff` (run C2). The commits
+after `2592964` change no input of any layout or sign-off configuration: they fix the IR-split check, which matched
+a report to its level by the design's top module and so failed on the ECO revision, add the resized flops to the
+disturbance check's report, and add records, figures, pictures, documents and a pending row of the project's own CI
+slack check. The RTL is frozen (see the specification, section RTL freeze).
 
-- `me_engine` is signed off: `SIGNOFF PASS` in C1 and E5, and with `--release` (E5).
-- `me_top`, the base revision, is **not signed off**. Its whole sign-off is `SIGNOFF OPEN` (C1): every check passes
-  but hold at FF, which one predictor input misses by 5.0 ps, listed in `signoff/pending` with its attempts. The
-  project's own checks pass (C1).
-- `me_top_eco`, the ECO revision, is **not signed off**: it keeps the same predictor hold miss, listed in
-  `signoff/pending`, and the flat timing check reads -21.7 ps on `fill_ready` at its 52% budget, also listed. Its
-  disturbance, equivalence, scan and SLVT checks pass (C1); its whole sign-off result is in record C1.
+- `me_engine` is signed off: `SIGNOFF PASS` in C2, and with `--release` (C2).
+- `me_top`, the base revision, is signed off: `SIGNOFF PASS` in C2, and with `--release` (C2).
+- `me_top_eco`, the ECO revision, is signed off: `SIGNOFF PASS` in C2, and with `--release` (C2), with its frozen
+  table against the base's routed layout and its disturbance goals.
 
-So the block is not signed off. The figures below name their runs; each run has its record in `runs/`.
+The project's own checks pass for both revisions (C2): four-state reset, scan shift, SLVT share, IR-drop split, flat
+timing across the hierarchy, and the ECO's disturbance and equivalence. One own item is listed in `signoff/pending`:
+the layout flow's own reading of the routed top, which the CI check reads, is -2.0 ps of setup at SS on the predictor
+input that the flow's last hold round repairs on purpose; sign-off reads +7.9 ps there (record T12).
+
+The figures below name their runs; each run has its record in `runs/`.
 
 ## Targets and measured results
 
 | target (specification) | limit | base revision | ECO revision | state |
 |---|---|---|---|---|
-| core clock at SS, engine | 714 ps | sign-off setup +26.2 ps (SS), hold +10.3 ps (FF), every check passed (E5) | same engine | signed off |
-| core clock at SS, top, routed | 714 ps, hold at FF | setup +9.0 ps (SS), hold -5.0 ps at FF on `pred_data[23]`, one endpoint (C1, sign-off) | hold -5.2 ps at FF on the same input (C1, sign-off) | open |
-| fill input budget | 45% base, 52% ECO | met at sign-off (T11) | met at sign-off (C1) | met |
-| result budget and edge | 45% north base, 50% east ECO | met (T11) | east edge, M4, met (C1) | met |
-| throughput | 96 candidates in 32 cycles | 96.00, and the workload run now fails below 99% of it (E5, T11) | same RTL | met |
+| core clock at SS, engine | 714 ps | sign-off setup +26.2 ps (SS), hold +10.3 ps (FF), every check passed (C2, E5) | same engine | signed off |
+| core clock at SS, top, routed | 714 ps, hold at FF | sign-off setup +7.9 ps (SS), hold +1.2 ps (FF) (C2) | sign-off setup +7.0 ps, hold +1.9 ps (C2) | met |
+| fill input budget | 45% base, 52% ECO | met at sign-off (C2) | met at sign-off and in flat timing (C2) | met |
+| result budget and edge | 45% north base, 50% east ECO | met (C2) | east edge, M4, met at sign-off and in flat timing (C2) | met |
+| throughput | 96 candidates in 32 cycles | 96.00, and the workload run fails below 99% of it (C2) | same RTL | met |
 | last window read to `result_valid` | 14 cycles | 8 in the engine plus at most 6 at the top, held by assertions in every bench run | unchanged | met |
-| clock insertion delay across the hierarchy | 650 ps | 352.5 to 463.0 ps at SS with derates (C1, flat script on sign-off's parasitics; 345.1 to 449.5 ps on the flow's, T11) | 345.1 to 449.5 ps (C1, flow's parasitics) | met |
-| clock skew across the hierarchy, every sink | 120 ps | 110.4 ps over all sinks, memories included; 96.3 ps over the flip-flops (C1, flat script; 104.5 ps on the flow's parasitics, T11) | 104.4 ps (C1, flow's parasitics) | met |
-| flat setup across the hierarchy | no negative slack | +6.0 ps (C1) | -21.7 ps on `fill_ready` at 52% (C1, flow's parasitics), listed | ECO open |
-| static IR drop | 0.6% engine, 1.9% top | engine 0.30% (E5, C1); top 1.43% VDD, 1.50% VSS, sum 1.80% (C1) | the base's grid; ECO run passes ir (C1, unfinished run) | met |
-| SLVT share | 28% of cells | 23.73% of 481,586 cells (C1) | 23.73% of 481,607 cells (C1) | met |
-| ECO disturbance | 4% of the top's instances, no new flop, no changed clock cell | | 345 cells, 0.51% of 68,106; no flop added; 0 of 432 clock cells changed | met |
-| ECO equivalence | the ECO netlist equals the base's | | proved register by register, engines compared at their pins (C1) | met |
+| clock insertion delay across the hierarchy | 650 ps | 352.5 to 463.0 ps at SS with derates (C2, flat script on sign-off's parasitics) | 352.5 to 463.0 ps (C2) | met |
+| clock skew across the hierarchy, every sink | 120 ps | 110.4 ps over all sinks, memories included; 96.3 ps over the flip-flops alone (C2, flat script) | 110.5 ps (C2) | met |
+| flat setup and hold across the hierarchy | no negative slack | setup +6.0 ps, hold +18.9 ps (C2) | setup +4.6 ps, hold +21.1 ps (C2) | met |
+| static IR drop | 0.6% engine, 1.9% top | engine 0.30%; top 1.43% VDD, 1.50% VSS; sum 1.80% (C2) | the base's grid: 1.43% VDD, 1.50% VSS; sum 1.80% (C2) | met |
+| SLVT share | 28% of cells | 23.73% of 481,587 cells (C2) | 23.74% of 481,609 cells (C2) | met |
+| ECO disturbance | 4% of the top's instances, no new flop, no changed clock cell | | 22 added, 407 resized (112 of them flops, in size or threshold voltage), 231 moved: 618 cells, 0.91% of 68,107 (sign-off's count, which takes a cell that is resized and moved twice: 660); no flop added; 0 of 432 clock cells changed (C2) | met |
+| ECO equivalence | the ECO netlist equals the base's | | proved register by register, engines compared at their pins (C2) | met |
 | engine outline | 2:1 at 62% starting utilization, die at most 21,404 um2 | die 206.442 x 103.680 um, 21,404 um2 | same | met |
 | top outline | 4:1, channels at most 12 um, die at most 269,860 um2 | die 1038.960 x 259.740 um, 269,860 um2, channels 10.422 um | same | met |
-| scan | under 1,000 flops an engine chain, 4,000 a top chain | 12 engine chains of at most 893, 33 top chains of at most 2,937, every chain shifted; the 8 reset synchronizer flops have no scan twin (C1) | same (C1) | met |
-| testbench, coverage | all runs pass | 10 of 10 runs; lines 99.7%, branches 99.2% at the top | same RTL | met |
+| scan | under 1,000 flops an engine chain, 4,000 a top chain | 12 engine chains of at most 893, 33 top chains of at most 2,937, every chain shifted; the 8 reset synchronizer flops have no scan twin (C2) | same (C2) | met |
+| testbench, coverage | all runs pass | 10 of 10 runs; lines 99.7%, branches 99.2% at the top (C2) | same RTL | met |
 | mutants | sign-off's bars | top 96.7% (control 85.0%), engine 96.7% (90.0%); the survivors and the arguments for them are in record B3 | same RTL | met |
-| cells | ceilings of 70,000 (engine) and 60,000 (top) synthesized, at 1.5 times | 38,664 per engine and 30,138 at the top synthesized; 51,685 and 68,106 placed (E5, T11) | 68,127 placed, 21 hold buffers added | met |
+| power, typical corner, bench workload | | 627.6 mW, 600.1 mW of it in the engines; memory power from typical views, an estimate (C2) | 627.7 mW (C2) | |
+| cells | ceilings of 70,000 (engine) and 60,000 (top) synthesized, at 1.5 times | 38,664 per engine and 30,138 at the top synthesized; 51,685 and 68,107 placed (C2) | 68,129 placed | met |
 
 ## Documents
 
@@ -74,8 +82,8 @@ README's pictures, and the sign-off command `signoff`, which judges every level 
 |---|---|
 | `make test` | the CI check: sign-off's lock, design and bench checks at both levels (with coverage and mutants at the top), both levels through detailed routing, the early sign-off of each placed level, the floorplan and scan check, the slack and router checks against `signoff/pending`, and equivalence of the last netlist with the RTL |
 | `make place-engine`, `make final-top` | one level through a stage; every stage saves its database under `build/LEVEL/` and reruns only when the content of its inputs changes |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, then the sign-off command on `me_engine`, `me_top` and `me_top_eco` and the project's own scripts (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make check-own`, `make check-own-bad` | the project's own scripts (four-state reset check, scan shift, SLVT share, IR-drop split, flat timing), and each of them on a bad input, where it must fail |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then the sign-off command on `me_engine`, `me_top` and `me_top_eco` and the project's own scripts (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`). The command takes `--release` only in a run without `--record`: release runs go one configuration at a time, as `make signoff-top SIGNOFF_FLAGS="--release --out build/signoff/me_top.release"` (`signoff-engine`, `signoff-eco` likewise) |
+| `make check-own`, `make check-own-eco`, `make check-own-bad` | the project's own scripts (four-state reset check, scan shift, SLVT share, IR-drop split, flat timing), on the base and on the ECO revision, and each of them on a bad input, where it must fail |
 | `make handoff` | the hand-off views of both levels and of the ECO revision: GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC |
 | `make eco-top` | the ECO revision: the scripted stage in `eco/` on the base's routed top, its stream and its timing in each mode |
 

@@ -116,3 +116,11 @@ The lock check is not applicable in the clone, which has no ``../shared/lock``; 
 passes. ``make handoff`` then built the hand-off views of the engine, the base and the ECO revision in the clone in
 58 s from these layouts (the fast Liberty views carry fast clock-to-output times: ``result_data[0]`` rises 368 ps
 after the clock at FF against 570 ps at SS in the ECO's views).
+
+CI
+--
+
+``.ci/run`` ran on a clean clone of commit ``b5a4bbb`` with an empty ``HOME`` and a bare environment (``env -i``):
+exit 0 in 30 minutes 45 seconds. Its slack check reads the flow's own report of the routed top, ``setup ss -2.01``,
+which passes only because ``signoff/pending`` lists ``me_top_routed_slack`` (record T12); hold reads +21.46 ps at SS
+and +7.18 ps at FF there. The later commits change only the README and this record.

@@ -170,3 +170,20 @@ doc-images: $(ENGINE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb $(BUILD)/me_top_eco
 	  IMAGE_PREFIX=$(abspath $(BUILD)/me_top_eco/6_final) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/top/image.tcl > $(BUILD)/me_top_eco/6_final.image.log 2>&1
 	convert $(BUILD)/me_top_eco/6_final_cells.png -resize 1200x -colors 64 doc/images/me_top_eco_layout.png
+
+# placed cells of the block by class, and hold buffers by the path that they repair, from the routed DEFs; the block
+# counts eight engines and the top, taps, fill and decap apart
+.PHONY: cell-classes
+cell-classes: $(ENGINE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	CLASS_DEF=$(ENGINE_DIR)/6_final.def CLASS_OUT=$(BUILD)/cell_classes_engine.txt \
+	  openroad -no_init -no_splash -exit scripts/cell_classes.tcl > $(BUILD)/cell_classes_engine.log 2>&1 \
+	  || { tail -5 $(BUILD)/cell_classes_engine.log; exit 1; }
+	CLASS_DEF=$(TOP_DIR)/6_final.def CLASS_OUT=$(BUILD)/cell_classes_top.txt MACRO_LEFS='$(MACRO_LEFS) $(ENGINE_LEF)' \
+	  openroad -no_init -no_splash -exit scripts/cell_classes.tcl > $(BUILD)/cell_classes_top.log 2>&1 \
+	  || { tail -5 $(BUILD)/cell_classes_top.log; exit 1; }
+	@engines=$$(grep -o 'u_engine[0-9]* me_engine' $(TOP_DIR)/6_final.def | wc -l); \
+	engine=$$(awk '$$1 == "placed_logic" {print $$2}' $(BUILD)/cell_classes_engine.txt); \
+	top=$$(awk '$$1 == "placed_logic" {print $$2}' $(BUILD)/cell_classes_top.txt); \
+	[ -n "$$engine" ] && [ -n "$$top" ] && [ "$$engines" -gt 0 ] || { echo "cell-classes: a count is missing"; exit 1; }; \
+	echo "block: $$engines engines of $$engine placed cells and a top of $$top, $$((engines * engine + top)) in all" \
+	  | tee $(BUILD)/cell_classes_block.txt

@@ -47,6 +47,11 @@ synth_run = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)
 # place and route sessions: one script, with its settings in the environment
 pnr_run = PNR_THREADS=$(PNR_THREADS) $(PNR_TOOL) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
+# parasitics of a routed level by OpenROAD's extractor, as sign-off extracts them (flow/top/extract.tcl)
+EXTRACT_TOOL := openroad
+extract_run = EXT_LEFS='$(1)' EXT_DEF=$(2) EXT_SPEF=$(3).new $(EXTRACT_TOOL) -no_init -exit flow/top/extract.tcl \
+  > $(3).log 2>&1 && mv $(3).new $(3) || { tail -20 $(3).log; exit 1; }
+
 # what a synthesis or layout stage's stamp covers besides its own files
 SYNTH_INPUTS := tools/synth.tcl
 SYNTH_SETTINGS := $(SYNTH_TOOL) $(notdir $(SS_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(DONT_USE) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT)

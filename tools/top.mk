@@ -77,7 +77,8 @@ $(TOP_DIR)/route.hash: $(TOP_DIR)/4_cts.odb $(TOP_SDC_FILES) flow/top/route.tcl 
   $(PNR_INPUTS) $(TOP_LATE_HOOKS) FORCE
 	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE) $(notdir $(FF_LIBS)))
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/5_2_route.odb $(TOP_SDC_FILES) flow/top/final.tcl flow/top/clock.tcl $(TOP_LATE_FLOW) \
+$(TOP_DIR)/final.hash: $(TOP_DIR)/5_2_route.odb $(TOP_SDC_FILES) flow/top/final.tcl flow/top/final_report.tcl flow/top/extract.tcl tools/top/report.tcl \
+  flow/top/clock.tcl $(TOP_LATE_FLOW) \
   $(PNR_INPUTS) $(TOP_LATE_HOOKS) FORCE
 	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE) $(notdir $(FF_LIBS)))
 
@@ -123,6 +124,9 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.hash
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.hash
 	@echo "fill and extraction of $(TOP)"
 	@$(top_late_env) $(call pnr_run,flow/top/final.tcl,$(TOP_DIR)/6_final.log)
+	@$(call extract_run,$(TECH_LEF) $(CELL_LEFS) $(ENGINE_LEF),$(TOP_DIR)/6_final.def,$(TOP_DIR)/6_final.spef)
+	@$(top_late_env) FLOW_HOOK_REPORT=tools/top/report.tcl \
+	  $(call pnr_run,flow/top/final_report.tcl,$(TOP_DIR)/6_final_report.log)
 
 $(TOP_DIR)/2_floorplan.def $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/2_floorplan.odb
 $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v: $(TOP_DIR)/3_place.odb

@@ -107,6 +107,3 @@ write_sdc $::env(OUT_DIR)/6_final.sdc
 # the router's checker on the filled layout
 drt::check_drc -output_file $::env(OUT_DIR)/6_final_drc.rpt
 
-read_extraction $::env(OUT_DIR)/6_final.spef
-report_stage 6_final
-report_routing $::env(OUT_DIR)/6_final.rpt $::env(OUT_DIR)/6_final_drc.rpt

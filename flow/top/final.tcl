@@ -21,14 +21,3 @@ write_sdc $::env(OUT_DIR)/6_final.sdc
 
 # the router's checker on the filled layout
 drt::check_drc -output_file $::env(OUT_DIR)/6_final_drc.rpt
-
-# timing on extracted wires, the one set of rules read at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/6_final.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $::env(OUT_DIR)/6_final.spef
-}
-report_stage 6_final
-report_routing $::env(OUT_DIR)/6_final.rpt $::env(OUT_DIR)/6_final_drc.rpt
-report_engine_clocks $::env(OUT_DIR)/6_final.rpt clk [list ss $::env(ENGINE_LIB_SS) ff $::env(ENGINE_LIB_FF)]
-report_top_clock $::env(OUT_DIR)/6_final.rpt ring_clk

@@ -205,3 +205,95 @@ Cases found in layout and sign-off
        timing reads +4.6 ps on the sign-off command's parasitics (C2); tightening only the revised ports had taken
        ``pred_ready`` to -8.1 ps there.
      - ``make check-own-eco``, runs X2 and C2
+
+Review of the cell and power recovery plan
+------------------------------------------
+
+The plan of the section on cell and power recovery in the specification was worked through on the trial layouts of
+runs E6 and T13, with flat timing at FF added for the boundary. The fixes below are in the plan; those marked open
+wait for the recovered layouts that release 1.1 will sign off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - Flat skew on the trial layouts is 124.4 ps against 120 ps. The derates add 45.7 ps, so the nominal spread may be
+       74.3 ps; it is 78.7 ps, set by the top's registers, which land -9.5 to +26.0 ps from their aim against a 20 ps
+       budget. Lowering the top's insertion alone cannot close it while the top is aimed at the engine registers.
+     - high
+     - Open: hold the top's routed tree to its 20 ps budget around the aim (about 118 ps flat). The aim cannot drop far,
+       since engine-to-top setup has +12.8 ps in flat timing at SS.
+     - ``make check-flat-timing``, run T13
+   * - 24
+     - The 15 ps aim into the engines was given three different sizes (20, 10 and 6 to 11 ps), the last measured on a
+       top register.
+     - high
+     - Measured on release 1.0's top: sign-off's extraction clocks the engine pins 8 to 13 ps later than the layout
+       tool's at both corners. The specification states that figure once.
+     - run T13
+   * - 25
+     - The engine's 5 ps hold margin follows from no measured difference: the engine reads +7.78 ps hold at FF alone
+       and inside the flat top, and its flow and sign-off readings agree within 0.03 ps. It costs 272 to 545 cells an
+       engine.
+     - medium
+     - Open: the margin is set from the measured difference on the recovered engine, with a flat run at FF to show it.
+     - run E6
+   * - 26
+     - The top's 7 ps hold margin is needed on the predictor inputs and the paths into the engines, but applies to every
+       top end. At FF every engine-to-top end has at least +29.0 ps in flat timing.
+     - medium
+     - Open: the margin applies to those paths alone, once hold at SS on the engine outputs is checked too.
+     - run T13
+   * - 27
+     - The plan claimed that the top's hold cells behind engine outputs would cost eight times as many inside the
+       engines. Engine outputs reach 163 top registers an engine, so the cells are already paid once an engine.
+     - low
+     - The budgets stay for the measured hold in flat timing at FF (+35.3 ps into the engines, +29.0 ps out).
+     - run T13
+   * - 28
+     - On the new base the top holds 49,909 instances, so the ECO's 4% is 1,996 cells, while the ECO's sign-off
+       configuration still allows 2,724 (4% of 68,106). An ECO of 1,997 to 2,724 cells would pass sign-off and fail
+       the project's own count.
+     - high
+     - Open: the ECO's limits are derived again from the base that it runs on, when the base changes. The release 1.0
+       ECO (618 cells, 1.24% of the new base) would fit.
+     - ``make check-eco-disturbance``
+   * - 29
+     - The ECO's 40 ps flat allowance on output budgets covers release 1.0's offset between the mean over all registers
+       and the top's own, which grows with the top's lag behind the engines. On the trial layouts it is estimated at
+       42 ps.
+     - medium
+     - Open: measured again on the new base before the ECO runs on it.
+     - ``make check-own-eco``
+   * - 30
+     - The first draft of the plan misstated the trial top's misses (hold at FF "5 to 20 ps") and left out its setup
+       misses.
+     - medium
+     - The specification quotes the final reports: setup -13.3 ps and hold -2.6 ps in the flow, hold -9.9 ps at SS and
+       -24.4 ps at FF in flat timing, for one variant, and the range over all of them.
+     - run T13
+   * - 31
+     - Figures of the first draft did not match the reports (SLVT share, electrical repair cells, memory-input hold
+       cells, release 1.0's tree spread, the top's insertion rise).
+     - low
+     - Taken from the final reports: 12.4%, 856, 673, 20.8 ps on the sign-off extraction, 58 ps.
+     - runs E6 and T13
+   * - 32
+     - The memory clock window does not clock the memories ahead of the registers: in the trial engine the latest
+       memory is 10.8 ps after the latest register at SS, and would set the late end of the flat skew once case 23 is
+       closed.
+     - low
+     - Open: the aim counts the memory buffer and its wire from their own arrival.
+     - run E6
+   * - 33
+     - The specification said that a clock gate gets the clock no earlier than the registers that drive its enable.
+       ``u_sad_array.u_sad_gate`` is clocked 121 ps before ``u_window_align.right_q``.
+     - low
+     - The sentence is corrected; the enable has +192.9 ps of setup in flat timing.
+     - run T13

@@ -34,7 +34,9 @@ committed.
      - ``me_top_func.sdc``, ``me_top_shift.sdc``, ``me_top_ports.sdc``
      - ``me_top_eco_func.sdc``, ``me_top_eco_shift.sdc``, ``me_top_eco_ports.sdc``
 
-The engine's own views (``build/me_engine/handoff/``) are for the top's flow and are not needed at the chip level.
+The parasitics and the timing views of both revisions come from OpenROAD's extractor run as the sign-off command
+runs it, so ``me_top.spef`` equals the SPEF that sign-off times. The engine's own views (``build/me_engine/handoff/``)
+are for the top's flow and are not needed at the chip level.
 Each Liberty view is written in a session that loads its corner alone, from constraints without the port drivers, so
 that no arc carries the driving cell's delay and the fast view carries fast clock-to-output times. The views hold
 the paths between the ports and the top's registers. Paths inside the engines are signed off at the engine level.

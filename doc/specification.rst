@@ -525,8 +525,9 @@ the skew, about 50 ps at these delays, so at 550 ps the nominal spread over all 
 budgets together allow 70 ps, or 121.5 ps derated, so they cannot all be used up at once, and the flat check holds the
 hierarchy to the limit. The top's registers are aimed 15 ps after the middle of the engine registers' span, not at
 the engine pins, which are earlier by the engine's tree. The 15 ps allow for the trunk's long legs, about 2.8 kOhm
-each, whose delay sign-off reads up to 20 ps longer at FF than the flow, which makes the engine pins later and takes
-hold from the paths into the engines. The setup and hold uncertainties, 20 ps and 8 ps in every mode, come on
+each, on which the sign-off extraction reads more capacitance than the layout tool's, so that sign-off clocks the
+engine pins 8 to 13 ps later than the repairs see them at both corners (run T13), which takes hold from the paths
+into the engines. The setup and hold uncertainties, 20 ps and 8 ps in every mode, come on
 top of the propagated clocks, and no skew is taken out of them. Port delays are set against the mean clock arrival at
 the level's registers, so insertion delay takes nothing from the port budgets. Sign-off reads the hold of the
 predictor inputs at FF about 6 ps worse than the layout flow and their setup at SS about 9 ps better, so the top's
@@ -534,8 +535,11 @@ routed repair gives them one more hold round with their hold budgets 7 ps tighte
 the flow reads as short (run T12).
 
 The engine's tree is built from ``clk`` at the middle of the north edge with ``BUFx4`` to ``BUFx16f`` (root
-``BUFx16f``), clusters of at most 24 flops within 30 um and a skew bound of 20 ps. Clock gates are leaves of the tree,
-so they get the clock no earlier than the registers that drive their enables. The nine macro clock pins are taken off
+``BUFx16f``), clusters of at most 24 flops within 30 um and a skew bound of 20 ps. Clock gates are leaves of the tree and
+get buffers ahead of them where their edges would be slow. This does not hold a gate's clock back to that of the
+registers that drive its enable: in release 1.0 ``u_sad_array.u_sad_gate`` is clocked 121 ps before
+``u_window_align.right_q`` at SS, which its enable's setup can afford (+192.9 ps in flat timing of run T13's trial
+layouts). The nine macro clock pins are taken off
 the net while the tree is built. Each then gets a ``BUFx8`` of its own beside the driver of the nearest ungated tree net
 whose edge arrives at least 30 ps ahead of the registers' mean, and that buffer drives the long wire. The lead makes up
 for that buffer and its wire, so that the memories are clocked within the registers' spread. The memories gain nothing
@@ -553,6 +557,121 @@ would widen the gap. The engine registers' latency is the engine pins' mean arri
 and longest clock tree paths of the engine's timing model. Later repair leaves the trunk and delay buffers alone. ``ring_clk`` enters beside ``clk`` and
 gets a tree of its own to the ring node in the west hub, with the same bound. It is asynchronous to the core clock with
 a 20 ns period, so its insertion delay has no budget. Measured trees are recorded in runs E3 and T4.
+
+Cell and power recovery
+-----------------------
+
+Release 1.0 places 481,587 cells in the block (eight engines of 51,685 and a top of 68,107, taps, fill and decap
+apart), against the requirements' estimate of about 310,000 and 339,450 synthesized. The difference lies in repair
+cells. ``scripts/cell_classes.tcl`` sorts the routed cells by class and follows every chain of hold buffers back
+through plain logic to the registers, ports and macro pins that feed it, and forward to the pins that it ends on.
+``make cell-classes`` runs it on both levels and adds up the block.
+
+.. list-table:: Hold buffers of release 1.0 by the path that they repair (run C2 layouts)
+   :header-rows: 1
+
+   * - path
+     - ``me_engine``
+     - ``me_top``
+   * - from input ports
+     - 392
+     - 2,381
+   * - into memory inputs (engine) or engine inputs (top)
+     - 3,113
+     - 6
+   * - from engine outputs into top registers
+     -
+     - 6,782
+   * - scan links in shift
+     - 3,198
+     - 212
+   * - register to register behind another clock gate
+     - 462
+     - 0
+   * - other register to register
+     - 26
+     - 4
+   * - all
+     - 7,191
+     - 9,385
+
+The recovery plan takes each class at its cause. Its parts were measured on trial layouts (runs E6 and T13); only
+the flow's final reading of the top has changed in the layouts of release 1.0.
+
+Timing aim of repairs
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times both levels by the libraries' tables on extracted wires, with no term for switching neighbours. The
+engine repairs under the layout tool's default aim, which adds that term, so its hold repair pads ends that sign-off
+reads as met: 1,212 of the 2,288 ends that the engine's hold repair took on at the clock tree missed only by it. Under
+the table aim, which the top has used since run T6, the trial engine places 45,527 cells, with 2,721 hold buffers,
+3,267 setup repair cells and 12.4% SLVT cells in place of 24.5%, and reads +14.1 ps setup and +7.8 ps hold at
+sign-off. Its clock tree comes out about 30 ps deeper at SS (registers at 213 to 231 ps against 184 to 202 ps).
+
+The layout tool also buffers nets into and over hardened blocks against what switching neighbours might do. No
+sign-off limit asks for that, and at the top it took the 14,150 electrical repair cells of release 1.0 on the
+spine's buses. Without these cures the trial top places 49,909 cells with 856 electrical repair cells, so the spine
+buses need no repeater plan beyond the layer rule for long nets (M4 to M7 from 70 um).
+
+Hold cells
+~~~~~~~~~~
+
+The platform's hold buffers (``HB1xp67`` to ``HB4xp67``) give two to four times the delay of a ``BUFx2`` in about its
+area. The bar on the smallest sizes keeps them out, so the plan lets them in for hold repair alone, and the clock tree
+and setup repair keep to the larger sizes. In the trial engine the chains ahead of the memories' inputs, which need
+50 ps of hold at every corner, fell from 2,170 to 673 cells.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+A memory's clock buffer is to hang on the nearest ungated tree net whose edge is between 30 and 45 ps ahead of the
+registers' mean, not on any earlier one. Without the lower bound a high net of the tree was the nearest for one
+memory, which was then clocked 72 ps ahead of the registers. With it the trial engine clocks its memories at 217.6 to
+241.9 ps at SS against registers at 212.8 to 231.1 ps, so the latest memory is 10.8 ps after the latest register.
+The aim has to count the memory buffer and its wire from their own arrival.
+
+Scan order
+~~~~~~~~~~
+
+The chains stay ordered by location. A link from ``QN`` to ``SI`` at FF is shorter than the flop's hold time plus the
+8 ps hold uncertainty, so most links need one hold cell whatever the order. Relinking each chain by clock arrival
+after the tree, latest first in 3 ps bins, removed 340 of the trial engine's 1,711 scan hold cells but lengthened the
+functional ``QN`` nets that carry the links, which cost 950 setup repair cells and took setup to -12.6 ps.
+
+Partition budgets and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's port budgets stay as they are: at least 5% of the period outside on inputs at FF and 0 on outputs. In flat
+timing at FF on the trial layouts every path into an engine has at least +35.3 ps of hold and every path out of one
+at least +29.0 ps. The top's hold cells behind engine outputs serve 163 top registers for each engine, so holding
+them in the engine would cost about as many cells. The margins that the repairs keep are to be set from measured
+differences: the engine's hold reads +7.78 ps at FF alone and inside the flat top, and its flow and sign-off readings
+agree within 0.03 ps, so its 5 ps margin follows from nothing measured and costs 272 to 545 cells an engine. The top's
+7 ps margin is needed on the predictor inputs and the paths into the engines only.
+
+Flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout tool's extractor and the sign-off command's extractor read the same routed top differently. On release
+1.0's top the sign-off extraction gives the long nets over the engines 4 to 15% more capacitance and all nets about
+6% less in sum. Through ten stages of the top's tree that put the capture clock of ``pred_in_data[0]`` 11 ps later at
+FF than the flow read it, which is what the predictor hold allowance of 7 ps was set for. The top's final stage
+therefore extracts with OpenROAD's extractor, run as the sign-off command runs it, and its report reads that SPEF at
+both corners by the tables alone. On the routed top of release 1.0 it reads +8.3 ps setup and +0.6 ps hold, against
+sign-off's +7.9 and +1.2 ps (run T13). The repairs still extract inside the layout tool, so the allowances stay. The
+engine's flow and sign-off readings already agree.
+
+Open
+~~~~
+
+On the trial engine the top aims its registers after the engine registers' middle, so its own insertion rises by 58 ps
+at SS (mean 470.6 against 412.2 ps), and its routed tree spreads over 35 to 46 ps in every variant of run T13,
+against its 20 ps budget around the aim. The predictor inputs, whose 250 ps inside the block carry the derates of that
+insertion and their hold cells at FF, then miss: the best variant reads setup -2.1 ps at SS and hold -20.3 ps at FF,
+another -13.3 and -2.6 ps, and flat timing read -9.9 ps hold at SS, -24.4 ps at FF and a skew of 124.4 ps against
+120 ps. Holding the top tree to its budget would bring the flat skew to about 118 ps. The ECO's disturbance limit
+(2,724 cells, 4% of release 1.0's 68,107 top instances) and its 40 ps flat allowance on output budgets must be
+derived again on the new base: 4% of 49,909 instances is 1,996 cells, and the allowance is estimated at 42 ps there.
 
 RTL freeze
 ----------

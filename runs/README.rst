@@ -259,3 +259,23 @@ first column.
      - 0
      - 51,685, 68,107 and 68,129
      - layouts equal to E5, T12 and the ECO on T12
+   * - E6 (``e6_engine_recovery.rst``)
+     - ``me_engine``
+     - trial layouts to GDS for the cell recovery, sign-off slack on one; none kept
+     - +14.1 (sign-off, table aim)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 44,982 to 51,116 (release 1.0: 51,685)
+     - hold buffers 2,422 to 6,367 (release 1.0: 7,191)
+   * - T13 (``t13_top_extraction_and_recovery.rst``)
+     - ``me_top``
+     - final reading on the sign-off extraction (kept); trial tops on E6's engine, none kept
+     - +8.3 (flow, release 1.0 layout); trials -13.3 to -2.1
+     - 0
+     - +0.6 (FF, flow); trials -23.0 to -2.6
+     - 0
+     - 0
+     - 68,107; trials 49,907 to 66,005
+     - flat skew 124.4 ps on a trial

@@ -104,7 +104,7 @@ outside the block.
 The block's own timing counts these budgets from the mean arrival at the top's registers. Counted instead from the
 mean over every register of the block, engines included, with no credit for clock paths that the launching and
 capturing registers share, as the flat timing check does, every port meets its budget with at least 6.0 ps to spare
-in the base revision and 4.6 ps in the ECO revision (run C2). The ECO reached that for its output ports
+in the base revision (run C2) and 2.4 ps in the ECO revision (run X3). The ECO reached that for its output ports
 by repairing them with their budgets 40 ps tighter.
 
 Every input is timed with a ``BUFx4`` driver and every output with a 5 fF load.
@@ -172,8 +172,8 @@ Differences between the revisions
 ---------------------------------
 
 The ECO revision differs from the base in the result pins (edge, layer and order above), in the port buffers of
-those pins, which moved next to them, and in 618 of the top's cells, 0.91% of its 68,107 instances against a limit of
-4% (run C2): 22 hold buffers added, 407 cells resized, 112 of them flops that changed size or threshold voltage, and
-231 cells moved, 42 of them also resized. No flop was added and no clock cell changed, the engines are the same
+those pins, which moved next to them, and in 613 of the top's cells, 0.90% of its 68,107 instances against a limit of
+4% (run X3): 24 hold buffers added, 405 cells resized, 104 of them flops that changed size or threshold voltage, and
+224 cells moved, 40 of them also resized. No flop was added and no clock cell changed, the engines are the same
 layouts, and the two netlists are proved equivalent. Every latency is unchanged. The ECO's own sign-off
 configuration, limits and figures are in ``signoff/me_top_eco.toml`` and the run table.

@@ -279,3 +279,13 @@ first column.
      - 0
      - 68,107; trials 49,907 to 66,005
      - flat skew 124.4 ps on a trial
+   * - X3 (``x3_eco_on_signoff_extraction.rst``)
+     - ``me_top_eco``
+     - ECO stage on the C2 base read through sign-off's extraction, whole sign-off, own checks
+     - +7.4 (sign-off)
+     - 0
+     - +1.8 (FF, sign-off)
+     - 0
+     - 0
+     - 68,131
+     - 613 cells disturbed, 0.90%

@@ -39,17 +39,17 @@ me_top_eco,bench_measure_from_ns,1159.2
 me_top_eco,bench_measure_to_ns,1958.9
 me_top_eco,bench_row_change_cycles,482
 me_top_eco,bench_scores_per_32_cycles,96
-me_top_eco,cell_area_um2,8141.31
-me_top_eco,cells_disturbed,660
+me_top_eco,cell_area_um2,8141.37
+me_top_eco,cells_disturbed,653
 me_top_eco,core_area_um2,264268
 me_top_eco,die_area_um2,269859
 me_top_eco,excepted_endpoints,484
 me_top_eco,exceptions,14
-me_top_eco,hold_slack_ns,0.001918
+me_top_eco,hold_slack_ns,0.001769
 me_top_eco,max_delays_ns,30.714
 me_top_eco,period_ns,0.714
-me_top_eco,power_mw,627.692
-me_top_eco,setup_slack_ns,0.007023
+me_top_eco,power_mw,627.686
+me_top_eco,setup_slack_ns,0.007368
 me_top_eco,synth_cells,30138
 me_top_eco,timed_endpoints,39828
-me_top_eco,wire_length_um,985624
+me_top_eco,wire_length_um,985398

@@ -26,13 +26,22 @@ slack check. The RTL is frozen (see the specification, section RTL freeze).
 
 - `me_engine` is signed off: `SIGNOFF PASS` in C2, and with `--release` (C2).
 - `me_top`, the base revision, is signed off: `SIGNOFF PASS` in C2, and with `--release` (C2).
-- `me_top_eco`, the ECO revision, is signed off: `SIGNOFF PASS` in C2, and with `--release` (C2), with its frozen
-  table against the base's routed layout and its disturbance goals.
+- `me_top_eco`, the ECO revision, is signed off: `SIGNOFF PASS` in X3 (its layout of C2 passed `--release` too), with
+  its frozen table against the base's routed layout and its disturbance goals.
 
 The project's own checks pass for both revisions (C2): four-state reset, scan shift, SLVT share, IR-drop split, flat
-timing across the hierarchy, and the ECO's disturbance and equivalence. One own item is listed in `signoff/pending`:
-the layout flow's own reading of the routed top, which the CI check reads, is -2.0 ps of setup at SS on the predictor
-input that the flow's last hold round repairs on purpose; sign-off reads +7.9 ps there (record T12).
+timing across the hierarchy, and the ECO's disturbance and equivalence.
+
+Since release 1.0 the top's and the ECO's final stages extract their parasitics as sign-off does (record T13), so
+the layout flow's own reading of the routed top, which the CI check reads, is sign-off's: +8.3 ps setup at SS and
++0.6 ps hold at FF on the unchanged base layout, and `signoff/pending` is empty. The ECO reads the base through that
+extraction, so its layout changed, and it was signed off again (record X3).
+
+Release 1.1, the recovery of repair cells and power, is planned in the specification (section Cell and power
+recovery) and has not landed. Trial layouts placed 414,125 cells in the block against release 1.0's 481,587 (records
+E6 and T13), but the recovered engine's deeper clock tree leaves the top's predictor inputs short of hold at FF and the
+flat skew at 124.4 ps, so no trial layout is kept. The placed-cell and power goals are not yet in the sign-off
+configurations.
 
 The figures below name their runs; each run has its record in `runs/`.
 
@@ -41,25 +50,25 @@ The figures below name their runs; each run has its record in `runs/`.
 | target (specification) | limit | base revision | ECO revision | state |
 |---|---|---|---|---|
 | core clock at SS, engine | 714 ps | sign-off setup +26.2 ps (SS), hold +10.3 ps (FF), every check passed (C2, E5) | same engine | signed off |
-| core clock at SS, top, routed | 714 ps, hold at FF | sign-off setup +7.9 ps (SS), hold +1.2 ps (FF) (C2) | sign-off setup +7.0 ps, hold +1.9 ps (C2) | met |
-| fill input budget | 45% base, 52% ECO | met at sign-off (C2) | met at sign-off and in flat timing (C2) | met |
-| result budget and edge | 45% north base, 50% east ECO | met (C2) | east edge, M4, met at sign-off and in flat timing (C2) | met |
+| core clock at SS, top, routed | 714 ps, hold at FF | sign-off setup +7.9 ps (SS), hold +1.2 ps (FF) (C2) | sign-off setup +7.4 ps, hold +1.8 ps (X3) | met |
+| fill input budget | 45% base, 52% ECO | met at sign-off (C2) | met at sign-off and in flat timing (X3) | met |
+| result budget and edge | 45% north base, 50% east ECO | met (C2) | east edge, M4, met at sign-off and in flat timing (X3) | met |
 | throughput | 96 candidates in 32 cycles | 96.00, and the workload run fails below 99% of it (C2) | same RTL | met |
 | last window read to `result_valid` | 14 cycles | 8 in the engine plus at most 6 at the top, held by assertions in every bench run | unchanged | met |
-| clock insertion delay across the hierarchy | 650 ps | 352.5 to 463.0 ps at SS with derates (C2, flat script on sign-off's parasitics) | 352.5 to 463.0 ps (C2) | met |
-| clock skew across the hierarchy, every sink | 120 ps | 110.4 ps over all sinks, memories included; 96.3 ps over the flip-flops alone (C2, flat script) | 110.5 ps (C2) | met |
-| flat setup and hold across the hierarchy | no negative slack | setup +6.0 ps, hold +18.9 ps (C2) | setup +4.6 ps, hold +21.1 ps (C2) | met |
-| static IR drop | 0.6% engine, 1.9% top | engine 0.30%; top 1.43% VDD, 1.50% VSS; sum 1.80% (C2) | the base's grid: 1.43% VDD, 1.50% VSS; sum 1.80% (C2) | met |
-| SLVT share | 28% of cells | 23.73% of 481,587 cells (C2) | 23.74% of 481,609 cells (C2) | met |
-| ECO disturbance | 4% of the top's instances, no new flop, no changed clock cell | | 22 added, 407 resized (112 of them flops, in size or threshold voltage), 231 moved: 618 cells, 0.91% of 68,107 (sign-off's count, which takes a cell that is resized and moved twice: 660); no flop added; 0 of 432 clock cells changed (C2) | met |
-| ECO equivalence | the ECO netlist equals the base's | | proved register by register, engines compared at their pins (C2) | met |
+| clock insertion delay across the hierarchy | 650 ps | 352.5 to 463.0 ps at SS with derates (C2, flat script on sign-off's parasitics) | 352.5 to 463.0 ps (X3) | met |
+| clock skew across the hierarchy, every sink | 120 ps | 110.4 ps over all sinks, memories included; 96.3 ps over the flip-flops alone (C2, flat script) | 110.5 ps (X3) | met |
+| flat setup and hold across the hierarchy | no negative slack | setup +6.0 ps, hold +18.9 ps (C2) | setup +2.4 ps, hold +20.6 ps (X3) | met |
+| static IR drop | 0.6% engine, 1.9% top | engine 0.30%; top 1.43% VDD, 1.50% VSS; sum 1.80% (C2) | the base's grid: top 1.50% at most; sum 1.80% (X3) | met |
+| SLVT share | 28% of cells | 23.73% of 481,587 cells (C2) | 23.74% of 481,611 cells (X3) | met |
+| ECO disturbance | 4% of the top's instances, no new flop, no changed clock cell | | 24 added, 405 resized (104 of them flops, in size or threshold voltage), 224 moved: 613 cells, 0.90% of 68,107 (sign-off's count, which takes a cell that is resized and moved twice: 653); no flop added; 0 of 432 clock cells changed (X3) | met |
+| ECO equivalence | the ECO netlist equals the base's | | proved register by register, engines compared at their pins (X3) | met |
 | engine outline | 2:1 at 62% starting utilization, die at most 21,404 um2 | die 206.442 x 103.680 um, 21,404 um2 | same | met |
 | top outline | 4:1, channels at most 12 um, die at most 269,860 um2 | die 1038.960 x 259.740 um, 269,860 um2, channels 10.422 um | same | met |
 | scan | under 1,000 flops an engine chain, 4,000 a top chain | 12 engine chains of at most 893, 33 top chains of at most 2,937, every chain shifted; the 8 reset synchronizer flops have no scan twin (C2) | same (C2) | met |
 | testbench, coverage | all runs pass | 10 of 10 runs; lines 99.7%, branches 99.2% at the top (C2) | same RTL | met |
 | mutants | sign-off's bars | top 96.7% (control 85.0%), engine 96.7% (90.0%); the survivors and the arguments for them are in record B3 | same RTL | met |
-| power, typical corner, bench workload | | 627.6 mW, 600.1 mW of it in the engines; memory power from typical views, an estimate (C2) | 627.7 mW (C2) | |
-| cells | ceilings of 70,000 (engine) and 60,000 (top) synthesized, at 1.5 times | 38,664 per engine and 30,138 at the top synthesized; 51,685 and 68,107 placed (C2) | 68,129 placed | met |
+| power, typical corner, bench workload | | 627.6 mW, 600.1 mW of it in the engines; memory power from typical views, an estimate (C2) | 627.7 mW (X3) | |
+| cells | ceilings of 70,000 (engine) and 60,000 (top) synthesized, at 1.5 times | 38,664 per engine and 30,138 at the top synthesized; 51,685 and 68,107 placed (C2) | 68,131 placed (X3) | met |
 
 ## Documents
 

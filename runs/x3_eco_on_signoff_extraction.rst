@@ -43,3 +43,7 @@ own checks passed: scan shift through all 33 chains, SLVT 23.74%, static drop 1.
 holds the ECO's figures of this run; the engine's and the base's are C2's. The 40 ps flat allowance on output
 budgets stays as measured in C1, since the base is the same layout; the flat setup margin fell from 4.6 to 2.4 ps.
 The ``--release`` run of the ECO configuration was not repeated.
+
+CI was rehearsed on commit ``5b6671a`` in a clean clone with an empty home folder and a bare environment: exit 0 in
+19 minutes. The top rebuilt from nothing read the same +8.34 ps setup at SS and +0.56 ps hold at FF in its final
+report, and both levels' netlists were proved equal to the RTL.

@@ -211,7 +211,7 @@ Review of the cell and power recovery plan
 
 The plan of the section on cell and power recovery in the specification was worked through on the trial layouts of
 runs E6 and T13, with flat timing at FF added for the boundary. The fixes below are in the plan; those marked open
-wait for the recovered layouts that release 1.1 will sign off.
+wait for the recovered layouts that release 1.1 will sign off. Runs E7 and T14 added figures to cases 23, 25 and 32.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +228,10 @@ wait for the recovered layouts that release 1.1 will sign off.
        budget. Lowering the top's insertion alone cannot close it while the top is aimed at the engine registers.
      - high
      - Open: hold the top's routed tree to its 20 ps budget around the aim (about 118 ps flat). The aim cannot drop far,
-       since engine-to-top setup has +12.8 ps in flat timing at SS.
-     - ``make check-flat-timing``, run T13
+       since engine-to-top setup has +12.8 ps in flat timing at SS. On run E7's shallower engine and a 5 ps aim, flat
+       timing reads a skew of 101.3 ps (run T14), but the top's routed tree still spreads over 26.9 ps, which sign-off's
+       extraction reads and the layout tool's does not.
+     - ``make check-flat-timing``, runs T13 and T14
    * - 24
      - The 15 ps aim into the engines was given three different sizes (20, 10 and 6 to 11 ps), the last measured on a
        top register.
@@ -242,8 +244,9 @@ wait for the recovered layouts that release 1.1 will sign off.
        and inside the flat top, and its flow and sign-off readings agree within 0.03 ps. It costs 272 to 545 cells an
        engine.
      - medium
-     - Open: the margin is set from the measured difference on the recovered engine, with a flat run at FF to show it.
-     - run E6
+     - The margin stays at 5 ps: the sign-off command's help (topic closing) reports a block's hold 4 to 6 ps worse
+       inside a top than alone on this platform. Open: a flat run at FF on a signed-off recovered block to show it.
+     - runs E6 and E7
    * - 26
      - The top's 7 ps hold margin is needed on the predictor inputs and the paths into the engines, but applies to every
        top end. At FF every engine-to-top end has at least +29.0 ps in flat timing.
@@ -289,8 +292,9 @@ wait for the recovered layouts that release 1.1 will sign off.
        memory is 10.8 ps after the latest register at SS, and would set the late end of the flat skew once case 23 is
        closed.
      - low
-     - Open: the aim counts the memory buffer and its wire from their own arrival.
-     - run E6
+     - Open: the aim counts the memory buffer and its wire from their own arrival. Run E7's engine clocks its memories
+       at 192.7 to 214.4 ps against registers at 182.6 to 197.9 ps at SS.
+     - runs E6 and E7
    * - 33
      - The specification said that a clock gate gets the clock no earlier than the registers that drive its enable.
        ``u_sad_array.u_sad_gate`` is clocked 121 ps before ``u_window_align.right_q``.

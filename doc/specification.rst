@@ -595,8 +595,9 @@ through plain logic to the registers, ports and macro pins that feed it, and for
      - 7,191
      - 9,385
 
-The recovery plan takes each class at its cause. Its parts were measured on trial layouts (runs E6 and T13); only
-the flow's final reading of the top has changed in the layouts of release 1.0.
+The recovery plan takes each class at its cause. Its parts were measured on trial layouts (runs E6, E7, T13 and
+T14); none of them is in the flow of release 1.0, whose layouts stay as they were. The flow of the best trial is kept
+as ``tools/trials/recovery.patch`` (``git apply`` on the project's root), so that it can be rebuilt.
 
 Timing aim of repairs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -604,31 +605,39 @@ Timing aim of repairs
 Sign-off times both levels by the libraries' tables on extracted wires, with no term for switching neighbours. The
 engine repairs under the layout tool's default aim, which adds that term, so its hold repair pads ends that sign-off
 reads as met: 1,212 of the 2,288 ends that the engine's hold repair took on at the clock tree missed only by it. Under
-the table aim, which the top has used since run T6, the trial engine places 45,527 cells, with 2,721 hold buffers,
-3,267 setup repair cells and 12.4% SLVT cells in place of 24.5%, and reads +14.1 ps setup and +7.8 ps hold at
-sign-off. Its clock tree comes out about 30 ps deeper at SS (registers at 213 to 231 ps against 184 to 202 ps).
+the table aim, which the top has used since run T6, the trial engine places about 45,500 cells, with 2,721 hold
+buffers, 3,267 setup repair cells and 12.4% SLVT cells in place of 24.5% (run E6).
 
 The layout tool also buffers nets into and over hardened blocks against what switching neighbours might do. No
 sign-off limit asks for that, and at the top it took the 14,150 electrical repair cells of release 1.0 on the
-spine's buses. Without these cures the trial top places 49,909 cells with 856 electrical repair cells, so the spine
-buses need no repeater plan beyond the layer rule for long nets (M4 to M7 from 70 um).
+spine's buses. Without these cures the trial tops place 49,200 to 51,600 cells with 1,200 to 1,800 electrical repair
+cells, so the spine buses need no repeater plan beyond the layer rule for long nets (M4 to M7 from 70 um).
+
+Engine clock tree
+~~~~~~~~~~~~~~~~~
+
+Under the table aim the engine's registers are placed less densely, and clusters of 24 registers within 30 um took
+736 leaf buffers and two more levels: the tree came out 30 ps deeper at SS (run E6). Clusters of 24 within 40 um give
+the tree of release 1.0 back, 679 clock buffers and registers at 182.6 to 197.9 ps at SS. That engine (run E7)
+places 45,548 cells and reads +14.1 ps setup and +9.7 ps hold at sign-off (``--only power,slack,clocks``), and its
+power is 74.12 mW against 75.01 mW.
 
 Hold cells
 ~~~~~~~~~~
 
 The platform's hold buffers (``HB1xp67`` to ``HB4xp67``) give two to four times the delay of a ``BUFx2`` in about its
-area. The bar on the smallest sizes keeps them out, so the plan lets them in for hold repair alone, and the clock tree
-and setup repair keep to the larger sizes. In the trial engine the chains ahead of the memories' inputs, which need
-50 ps of hold at every corner, fell from 2,170 to 673 cells.
+area. The bar on the smallest sizes keeps them out; the engine lets them in for hold repair alone, and its chains ahead
+of the memories' inputs, which need 50 ps of hold at every corner, fell from 2,170 to 673 cells. The top keeps them
+out: its hold ends are the spine's setup-critical paths, and with them its setup fell to -65.7 ps (run T14).
 
 Memory clocks
 ~~~~~~~~~~~~~
 
 A memory's clock buffer is to hang on the nearest ungated tree net whose edge is between 30 and 45 ps ahead of the
 registers' mean, not on any earlier one. Without the lower bound a high net of the tree was the nearest for one
-memory, which was then clocked 72 ps ahead of the registers. With it the trial engine clocks its memories at 217.6 to
-241.9 ps at SS against registers at 212.8 to 231.1 ps, so the latest memory is 10.8 ps after the latest register.
-The aim has to count the memory buffer and its wire from their own arrival.
+memory, which was then clocked 72 ps ahead of the registers. With it the trial engines clock their memories after
+the registers' middle (E7: 192.7 to 214.4 ps at SS against registers at 182.6 to 197.9 ps), since the buffer and its
+wire take more than the lead. Flat timing on the trial block still read a skew of 101.3 ps over every sink (run T14).
 
 Scan order
 ~~~~~~~~~~
@@ -642,36 +651,50 @@ Partition budgets and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine's port budgets stay as they are: at least 5% of the period outside on inputs at FF and 0 on outputs. In flat
-timing at FF on the trial layouts every path into an engine has at least +35.3 ps of hold and every path out of one
-at least +29.0 ps. The top's hold cells behind engine outputs serve 163 top registers for each engine, so holding
-them in the engine would cost about as many cells. The margins that the repairs keep are to be set from measured
-differences: the engine's hold reads +7.78 ps at FF alone and inside the flat top, and its flow and sign-off readings
-agree within 0.03 ps, so its 5 ps margin follows from nothing measured and costs 272 to 545 cells an engine. The top's
-7 ps margin is needed on the predictor inputs and the paths into the engines only.
+timing at FF on the trial layouts of run T13 every path into an engine has at least +35.3 ps of hold and every path
+out of one at least +29.0 ps. The top's hold cells behind engine outputs serve 163 top registers for each engine, so
+holding them in the engine would cost about as many cells. The engine keeps its 5 ps hold margin: its hold reads the
+same alone and inside the flat top on the trial layouts, but the sign-off command's help (topic closing) reports a
+block's hold 4 to 6 ps worse inside a top than alone on this platform, and the margin costs 272 to 545 cells an
+engine.
 
 Flow against sign-off
 ~~~~~~~~~~~~~~~~~~~~~
 
 The layout tool's extractor and the sign-off command's extractor read the same routed top differently. On release
 1.0's top the sign-off extraction gives the long nets over the engines 4 to 15% more capacitance and all nets about
-6% less in sum. Through ten stages of the top's tree that put the capture clock of ``pred_in_data[0]`` 11 ps later at
-FF than the flow read it, which is what the predictor hold allowance of 7 ps was set for. The top's final stage
-therefore extracts with OpenROAD's extractor, run as the sign-off command runs it, and its report reads that SPEF at
-both corners by the tables alone. On the routed top of release 1.0 it reads +8.3 ps setup and +0.6 ps hold, against
-sign-off's +7.9 and +1.2 ps (run T13). The repairs still extract inside the layout tool, so the allowances stay. The
-engine's flow and sign-off readings already agree.
+6% less in sum. The top's final stage therefore extracts with OpenROAD's extractor, run as the sign-off command runs
+it, and its report reads that SPEF at both corners by the tables alone. On the routed top of release 1.0 it reads
++8.3 ps setup and +0.6 ps hold, against sign-off's +7.9 and +1.2 ps (run T13). The repairs still extract inside the
+layout tool, which reads the predictor inputs' hold at FF about 10 ps better than the final report does (run T14).
 
-Open
-~~~~
+The top on the recovered engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the trial engine the top aims its registers after the engine registers' middle, so its own insertion rises by 58 ps
-at SS (mean 470.6 against 412.2 ps), and its routed tree spreads over 35 to 46 ps in every variant of run T13,
-against its 20 ps budget around the aim. The predictor inputs, whose 250 ps inside the block carry the derates of that
-insertion and their hold cells at FF, then miss: the best variant reads setup -2.1 ps at SS and hold -20.3 ps at FF,
-another -13.3 and -2.6 ps, and flat timing read -9.9 ps hold at SS, -24.4 ps at FF and a skew of 124.4 ps against
-120 ps. Holding the top tree to its budget would bring the flat skew to about 118 ps. The ECO's disturbance limit
-(2,724 cells, 4% of release 1.0's 68,107 top instances) and its 40 ps flat allowance on output budgets must be
-derived again on the new base: 4% of 49,909 instances is 1,996 cells, and the allowance is estimated at 42 ps there.
+On run E7's engine the top's aim into the engines drops from 15 to 5 ps, so that the top needs no delay buffer ahead
+of its root. The best trial (run T14) places 51,593 cells, so the block would place 8 x 45,548 + 51,593 = 415,977
+cells against the target of 420,000, and its power would be 619.5 mW (26.58 mW at the top by sign-off's power check
+and eight engines of 74.12 mW) against 620 mW. Flat timing on it reads setup +1.9 ps, hold +15.1 ps and a skew of
+101.3 ps. It misses only on the predictor inputs: setup -3.6 ps at SS with hold +7.1 ps at FF on the final report.
+
+What limits it is the top's routed tree as sign-off's extraction reads it. At the clock tree its registers spread
+over 11 to 13 ps; routed, sign-off's extraction clocks them later in the east than in the west (10 to 30 ps; release
+1.0's top had 13 ps), and they spread over 27 to 44 ps against 21 ps in release 1.0. The layout tool's own extraction
+reads the same routed tree as even (16.7 ps of spread on the best trial, no slope), since it gives the clock nets
+over the engines less capacitance than sign-off's (run T13), so every balance inside the routed repairs is blind to
+it. The predictor inputs, whose budget counts from a register near the mean arrival, then have a window of setup
+and hold that the hold cells' granularity cannot meet from both sides. Three ways at it did not close it (run T14):
+
+- the layout tool's evening of the routed tree before the routed repairs: its rounds are judged by a skew that counts
+  the engines' own trees, and were kept in two runs (spread 25 to 27 ps) and undone in five.
+- the top's hold margin at 3 ps in place of 7 ps, with the predictor round's allowance set from the measured 10 ps and
+  a last hold repair on sign-off's extraction: setup +3.0 ps and hold -3.2 ps, or with the last repair setup -3.7 ps
+  and hold -4.7 ps.
+- delay buffers ahead of the leaf nets whose registers come early by the layout tool's extraction: 8 to 616 buffers,
+  and a spread of 38.9 to 55.5 ps on sign-off's.
+
+The next step is to balance the top's routed tree on sign-off's extraction, in a stage after the routed repairs
+that reads it, or to have the layout tool's extraction read the clock nets over the engines as sign-off does.
 
 RTL freeze
 ----------

@@ -289,3 +289,23 @@ first column.
      - 0
      - 68,131
      - 613 cells disturbed, 0.90%
+   * - E7 (``e7_engine_tree_clusters.rst``)
+     - ``me_engine``
+     - trial layouts to GDS with wider clock clusters, sign-off slack, clocks and power on one; none kept
+     - +14.1 (sign-off)
+     - 0
+     - +9.7 (FF, sign-off)
+     - 0
+     - 0
+     - 45,548 (release 1.0: 51,685)
+     - registers at 182.6 to 197.9 ps (SS); 74.12 mW
+   * - T14 (``t14_top_recovery.rst``)
+     - ``me_top``
+     - trial tops on E7's engine to GDS, flat timing and sign-off power on one; none kept
+     - -3.6 (flow, best trial); trials -65.7 to +8.2
+     - -36.4 (best trial)
+     - +7.1 (FF, flow, best trial); trials -11.4 to +7.1
+     - 0
+     - 0
+     - 51,593 (best trial); trials 49,169 to 66,172
+     - block 415,977 cells, about 619.5 mW; flat skew 101.3 ps

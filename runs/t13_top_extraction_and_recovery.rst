@@ -66,7 +66,7 @@ minutes; slacks are the final report on the sign-off extraction, tree figures at
      - -2.6
      - 452 to 487 ps
      - 35.4
-   * - and the routed tree evened out (``repair_clock_tree``)
+   * - and the routed tree evened out by the layout tool
      - 49,917
      - -9.7
      - -9.2

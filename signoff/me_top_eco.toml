@@ -33,8 +33,8 @@ sdc = ["constraints/me_top_eco_shift.sdc"]
 start = "$base_build/6_final.def"
 keep = ["clock_tree", "logic", "outline"]
 
-# At most 4% of the top's 68,106 instances of the base revision may be added, resized or moved, 2,724 cells, and a
-# cell that is both resized and moved counts twice in their sum.
+# At most 4% of the 68,107 placed cells of the base revision's top (run C2) may be added, resized or moved, 2,724
+# cells, and a cell that is both resized and moved counts twice in their sum.
 [[goal]]
 figure = "cells_added"
 max = 2724

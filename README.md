@@ -38,10 +38,15 @@ the layout flow's own reading of the routed top, which the CI check reads, is si
 extraction, so its layout changed, and it was signed off again (record X3).
 
 Release 1.1, the recovery of repair cells and power, is planned in the specification (section Cell and power
-recovery) and has not landed. Trial layouts placed 414,125 cells in the block against release 1.0's 481,587 (records
-E6 and T13), but the recovered engine's deeper clock tree leaves the top's predictor inputs short of hold at FF and the
-flat skew at 124.4 ps, so no trial layout is kept. The placed-cell and power goals are not yet in the sign-off
-configurations.
+recovery) and has not landed: no trial top on the recovered engine has closed, so the flow of release 1.0 stays in
+place and its layouts are the signed-off ones. The best trial (records E7 and T14, flow kept as
+`tools/trials/recovery.patch`) would place 415,977 cells in the block (eight engines of 45,548 and a top of 51,593)
+against the target of 420,000 and release 1.0's 481,587, at about 619.5 mW against 620 mW and release 1.0's
+627.6 mW; the engine alone passes sign-off's slack, clock and power checks (+14.1 ps setup, +9.7 ps hold,
+74.12 mW). The top misses on its predictor inputs only (setup -3.6 ps at SS with hold +7.1 ps at FF on the flow's
+final report), because its routed clock tree spreads over 27 to 44 ps, later in the east than in the west, against
+21 ps in release 1.0. The placed-cell and power goals are not yet in the sign-off configurations, since the layouts
+of release 1.0 would fail them.
 
 The figures below name their runs; each run has its record in `runs/`.
 

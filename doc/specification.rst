@@ -672,15 +672,17 @@ The top on the recovered engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On run E7's engine the top's aim into the engines drops from 15 to 5 ps, so that the top needs no delay buffer ahead
-of its root. The best trial (run T14) places 51,593 cells, so the block would place 8 x 45,548 + 51,593 = 415,977
-cells against the target of 420,000, and its power would be 619.5 mW (26.58 mW at the top by sign-off's power check
-and eight engines of 74.12 mW) against 620 mW. Flat timing on it reads setup +1.9 ps, hold +15.1 ps and a skew of
-101.3 ps. It misses only on the predictor inputs: setup -3.6 ps at SS with hold +7.1 ps at FF on the final report.
+of its root. The best trial (run T14) balances the top's routed tree on sign-off's extraction after fill and repairs
+setup and hold there. It places 52,058 cells, so the block would place 8 x 45,548 + 52,058 = 416,442 cells against
+the target of 420,000; an earlier trial with 465 fewer cells read 26.58 mW at the top by sign-off's power check,
+about 619.5 mW with eight engines of 74.12 mW, against 620 mW. Flat timing on the best trial reads setup +10.2 ps,
+hold +8.1 ps and a skew of 105.6 ps. It misses only on two predictor inputs: setup -1.3 ps at SS with hold +6.6 ps
+at FF on the final report.
 
 What limits it is the top's routed tree as sign-off's extraction reads it. At the clock tree its registers spread
 over 11 to 13 ps; routed, sign-off's extraction clocks them later in the east than in the west (10 to 30 ps; release
 1.0's top had 13 ps), and they spread over 27 to 44 ps against 21 ps in release 1.0. The layout tool's own extraction
-reads the same routed tree as even (16.7 ps of spread on the best trial, no slope), since it gives the clock nets
+reads the same routed tree as even (16.7 ps of spread on one trial, no slope), since it gives the clock nets
 over the engines less capacitance than sign-off's (run T13), so every balance inside the routed repairs is blind to
 it. The predictor inputs, whose budget counts from a register near the mean arrival, then have a window of setup
 and hold that the hold cells' granularity cannot meet from both sides. Three ways at it did not close it (run T14):
@@ -691,10 +693,11 @@ and hold that the hold cells' granularity cannot meet from both sides. Three way
   a last hold repair on sign-off's extraction: setup +3.0 ps and hold -3.2 ps, or with the last repair setup -3.7 ps
   and hold -4.7 ps.
 - delay buffers ahead of the leaf nets whose registers come early by the layout tool's extraction: 8 to 616 buffers,
-  and a spread of 38.9 to 55.5 ps on sign-off's.
+  and a spread of 38.9 to 55.5 ps on sign-off's. The same on sign-off's extraction after fill, with setup and hold
+  repaired there, is the best trial above (spread 25.6 ps).
 
-The next step is to balance the top's routed tree on sign-off's extraction, in a stage after the routed repairs
-that reads it, or to have the layout tool's extraction read the clock nets over the engines as sign-off does.
+The next step is a balance on sign-off's extraction that reaches the predictor inputs' own leaves, or an extraction
+inside the layout tool that reads the clock nets over the engines as sign-off does.
 
 RTL freeze
 ----------

@@ -83,6 +83,13 @@ extraction (``flow/top/extract.tcl``); spread is that of the top's 8,251 registe
      - -8.5
      - 47.4
      - 66 delay buffers
+   * - fifth row, then after fill the leaf nets that come early on sign-off's extraction (60th percentile aim)
+       get delay buffers, and setup, hold and setup again are repaired on that extraction (kept as the trial flow)
+     - 52,058
+     - -1.3
+     - +6.6
+     - 25.6
+     - two predictor inputs (setup -1.3 and -0.9 ps); 79 delay buffers, 386 hold buffers, 248 cells resized
    * - noise cures at the top as in release 1.0, E7's engine
      - 66,172
      - -2.3
@@ -122,6 +129,13 @@ hold +15.1 ps, skew 101.3 ps over 94,035 flops (insertion 382.7 to 484.0 ps). Si
 (``--only power``) is 26.58 mW (clock 6.86, sequential 14.72, combinational 5.00, leakage 0.13 mW) against 27.57 mW
 in release 1.0; with eight engines of 74.12 mW that gives 619.5 mW.
 
-None of these layouts is kept; the fifth row's flow is ``tools/trials/recovery.patch``. The next step is a balance of
-the top's routed tree on the sign-off extraction, or an extraction inside the layout tool that reads the clock nets
-over the engines as sign-off does.
+A balance on the sign-off extraction itself, after fill (second to last row), took the slope down and the setup
+miss to -1.3 ps; a further setup repair there changed nothing, since the two ends have no cell left to trade
+without breaking hold. Flat timing on that row: setup +10.2 ps, hold +8.1 ps, skew
+105.6 ps over 94,035 flops (insertion 382.7 to 488.3 ps). Its power was not measured; it holds 465 cells more than
+the fifth row.
+
+None of these layouts is kept; the second to last row's flow is ``tools/trials/recovery.patch``. The ECO revision
+was not run on any of them. The next step is a balance on the sign-off extraction that reaches the predictor
+inputs' own leaves, or an extraction inside the layout tool that reads the clock nets over the engines as sign-off
+does.

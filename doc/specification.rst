@@ -673,11 +673,11 @@ The top on the recovered engine
 
 On run E7's engine the top's aim into the engines drops from 15 to 5 ps, so that the top needs no delay buffer ahead
 of its root. The best trial (run T14) balances the top's routed tree on sign-off's extraction after fill and repairs
-setup and hold there. It places 52,058 cells, so the block would place 8 x 45,548 + 52,058 = 416,442 cells against
-the target of 420,000; an earlier trial with 465 fewer cells read 26.58 mW at the top by sign-off's power check,
-about 619.5 mW with eight engines of 74.12 mW, against 620 mW. Flat timing on the best trial reads setup +10.2 ps,
-hold +8.1 ps and a skew of 105.6 ps. It misses only on two predictor inputs: setup -1.3 ps at SS with hold +6.6 ps
-at FF on the final report.
+setup and hold there. It places 52,157 cells, so the block would place 8 x 45,548 + 52,157 = 416,541 cells against
+the target of 420,000; an earlier trial with 564 fewer cells read 26.58 mW at the top by sign-off's power check,
+about 619.5 mW with eight engines of 74.12 mW, against 620 mW. It misses only on two predictor inputs: hold -0.4 ps
+at FF with setup +3.0 ps at SS on the final report. Flat timing on a neighbouring trial (the same flow at another
+balance aim) reads setup +10.2 ps, hold +8.1 ps and a skew of 105.6 ps.
 
 What limits it is the top's routed tree as sign-off's extraction reads it. At the clock tree its registers spread
 over 11 to 13 ps; routed, sign-off's extraction clocks them later in the east than in the west (10 to 30 ps; release
@@ -694,7 +694,7 @@ and hold that the hold cells' granularity cannot meet from both sides. Three way
   and hold -4.7 ps.
 - delay buffers ahead of the leaf nets whose registers come early by the layout tool's extraction: 8 to 616 buffers,
   and a spread of 38.9 to 55.5 ps on sign-off's. The same on sign-off's extraction after fill, with setup and hold
-  repaired there, is the best trial above (spread 25.6 ps).
+  repaired there, is the best trial above (spread 24.9 ps).
 
 The next step is a balance on sign-off's extraction that reaches the predictor inputs' own leaves, or an extraction
 inside the layout tool that reads the clock nets over the engines as sign-off does.

@@ -302,10 +302,10 @@ first column.
    * - T14 (``t14_top_recovery.rst``)
      - ``me_top``
      - trial tops on E7's engine to GDS, flat timing and sign-off power on one; none kept
-     - -1.3 (flow, best trial); trials -65.7 to +8.2
-     - -2.2 (best trial)
-     - +6.6 (FF, flow, best trial); trials -11.4 to +7.1
+     - +3.0 (flow, best trial); trials -65.7 to +8.2
+     - 0 (best trial)
+     - -0.4 (FF, flow, best trial); trials -11.4 to +7.1
      - 0
      - 0
-     - 52,058 (best trial); trials 49,169 to 66,172
-     - block 416,442 cells; flat skew 105.6 ps; 26.58 mW at the top on a trial of 51,593 cells
+     - 52,157 (best trial); trials 49,169 to 66,172
+     - block 416,541 cells; flat skew 105.6 ps on a neighbouring trial; 26.58 mW at the top on a trial of 51,593 cells

@@ -84,12 +84,24 @@ extraction (``flow/top/extract.tcl``); spread is that of the top's 8,251 registe
      - 47.4
      - 66 delay buffers
    * - fifth row, then after fill the leaf nets that come early on sign-off's extraction (60th percentile aim)
-       get delay buffers, and setup, hold and setup again are repaired on that extraction (kept as the trial flow)
+       get delay buffers, and setup, hold and setup again are repaired on that extraction
      - 52,058
      - -1.3
      - +6.6
      - 25.6
      - two predictor inputs (setup -1.3 and -0.9 ps); 79 delay buffers, 386 hold buffers, 248 cells resized
+   * - the same at the median aim (kept as the trial flow)
+     - 52,157
+     - +3.0
+     - -0.4
+     - 24.9
+     - two predictor inputs (hold -0.40 and -0.07 ps); 49 delay buffers
+   * - the same at the 75th percentile aim
+     - 52,020
+     - -1.9
+     - +6.5
+     - 24.4
+     - predictor inputs (setup); 90 delay buffers
    * - noise cures at the top as in release 1.0, E7's engine
      - 66,172
      - -2.3
@@ -129,13 +141,14 @@ hold +15.1 ps, skew 101.3 ps over 94,035 flops (insertion 382.7 to 484.0 ps). Si
 (``--only power``) is 26.58 mW (clock 6.86, sequential 14.72, combinational 5.00, leakage 0.13 mW) against 27.57 mW
 in release 1.0; with eight engines of 74.12 mW that gives 619.5 mW.
 
-A balance on the sign-off extraction itself, after fill (second to last row), took the slope down and the setup
-miss to -1.3 ps; a further setup repair there changed nothing, since the two ends have no cell left to trade
-without breaking hold. Flat timing on that row: setup +10.2 ps, hold +8.1 ps, skew
-105.6 ps over 94,035 flops (insertion 382.7 to 488.3 ps). Its power was not measured; it holds 465 cells more than
-the fifth row.
+A balance on the sign-off extraction itself, after fill (the three rows before the last), took the slope down and the
+worst end to -1.3 ps setup at the 60th percentile aim, -0.4 ps hold at the median aim and -1.9 ps setup at the 75th;
+a further setup repair there changed nothing at the 60th, since the two ends have no cell left to trade without
+breaking hold. Flat timing at the 60th percentile aim: setup +10.2 ps, hold +8.1 ps, skew
+105.6 ps over 94,035 flops (insertion 382.7 to 488.3 ps); it was not run at the median aim. Power was not measured
+on these rows; they hold 427 to 564 cells more than the fifth row.
 
-None of these layouts is kept; the second to last row's flow is ``tools/trials/recovery.patch``. The ECO revision
+None of these layouts is kept; the median-aim row's flow is ``tools/trials/recovery.patch``. The ECO revision
 was not run on any of them. The next step is a balance on the sign-off extraction that reaches the predictor
 inputs' own leaves, or an extraction inside the layout tool that reads the clock nets over the engines as sign-off
 does.

@@ -40,13 +40,13 @@ extraction, so its layout changed, and it was signed off again (record X3).
 Release 1.1, the recovery of repair cells and power, is planned in the specification (section Cell and power
 recovery) and has not landed: no trial top on the recovered engine has closed, so the flow of release 1.0 stays in
 place and its layouts are the signed-off ones. The best trial (records E7 and T14, flow kept as
-`tools/trials/recovery.patch`) would place 416,442 cells in the block (eight engines of 45,548 and a top of 52,058)
+`tools/trials/recovery.patch`) would place 416,541 cells in the block (eight engines of 45,548 and a top of 52,157)
 against the target of 420,000 and release 1.0's 481,587, at about 619.5 mW against 620 mW and release 1.0's
-627.6 mW (measured on a trial top with 465 fewer cells); the engine alone passes sign-off's slack, clock and power
-checks (+14.1 ps setup, +9.7 ps hold, 74.12 mW). The top misses setup by 1.3 ps on two predictor inputs (hold
-+6.6 ps at FF, flow's final report): sign-off's extraction reads its routed clock tree later in the east than in
-the west, which the layout tool's own extraction does not see, and balancing it on sign-off's extraction after fill
-has not yet closed the predictor inputs' window. The placed-cell and power goals are not yet in the sign-off configurations, since the layouts
+627.6 mW (measured on a trial top with 564 fewer cells); the engine alone passes sign-off's slack, clock and power
+checks (+14.1 ps setup, +9.7 ps hold, 74.12 mW). The top misses hold by 0.4 ps on two predictor inputs (setup
++3.0 ps at SS, flow's final report): sign-off's extraction reads its routed clock tree later in the east than in
+the west, which the layout tool's own extraction does not see, and the balance on sign-off's extraction after fill
+has not quite closed the predictor inputs' window. The placed-cell and power goals are not yet in the sign-off configurations, since the layouts
 of release 1.0 would fail them.
 
 The figures below name their runs; each run has its record in `runs/`.

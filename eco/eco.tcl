@@ -79,18 +79,13 @@ dict for {port budget} $output_budgets {
 }
 # Hold is repaired only where it fails. With the flow's margin, hold repair buffered predictor inputs that the
 # rerouted result nets had taken just under it, and cost their setup 11 ps.
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin -0.01
 
-# The sign-off command reads the hold of the predictor inputs at FF about 6 ps worse than this session (run C1:
-# pred_data[23] +0.5 ps here, -5.2 ps there), and their setup at SS about 9 ps better (+22.4 here, +31.7 there).
-# Their hold is therefore repaired once more with that allowance, on their own budgets from the constraints, which
-# are then set back. The repair may take setup slack that this session reads as short, since sign-off reads it
-# about 9 ps better; without that leave it resized three cells and left pred_data[23] as it was (run X2).
-set eco_pred_hold_allowance 7
-set pred_inputs [get_ports -filter "direction == input" pred_*]
-set_input_delay {*}$::core_arrival -min [expr {-$eco_pred_hold_allowance}] $pred_inputs
-repair_timing -hold -hold_margin 0 -allow_setup_violations
-set_input_delay {*}$::core_arrival -min 0 $pred_inputs
+# Release 1.0 repaired the predictor inputs' hold once more here with an allowance of 7 ps on their budgets, since
+# the session then read them about 6 ps better at FF than sign-off did (run C1). This session now reads the base
+# through sign-off's extraction and reads the base's hold as the base's final report does (+1.5 ps at FF on the
+# predictor inputs, run T15), so that difference is gone. On the recovered base that round shrank the predictor
+# inputs' port buffers for hold and took their setup to -18.9 ps at SS (run T15), so it is left out.
 legalize_changed $start_cells
 route_changed $start_nets $lowest $highest $::env(OUT_DIR)/6_final_route_drc.rpt
 check_antennas -report_file $::env(OUT_DIR)/6_final_antenna.rpt

@@ -51,3 +51,9 @@ reason = "scan flops replace the plain ones after the floorplan and are chained 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the engine has no reset synchronizer of its own; test_mode acts in the top's synchronizers and reaches the engine only so that its port list matches the top's"
+
+# Release 1.1's share of the block's placed cells, taps and fill apart: the block (eight engines and the top) is held
+# to 420,000, of which 45,600 an engine and 55,200 the top (specification, section "Cell and power recovery").
+[[goal]]
+figure = "placed_cells"
+max = 45600

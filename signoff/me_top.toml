@@ -138,3 +138,15 @@ reason = "the ring holds an access's kind, address and data from before its requ
 scheme = "qualified"
 from = ["u_layer_table.access_error*", "u_layer_table.access_read_data*"]
 reason = "the core sets a response's status and data before its acknowledge rises and holds them until the next request"
+
+# Release 1.1's share of the block's placed cells, taps and fill apart: the block (eight engines and the top) is held
+# to 420,000, of which 45,600 an engine and 55,200 the top (specification, section "Cell and power recovery").
+[[goal]]
+figure = "placed_cells"
+max = 55200
+
+# Power of the block at the typical corner on the bench workload, the engines' included: at most 620 mW in release
+# 1.1 (specification, section "Cell and power recovery").
+[[goal]]
+figure = "power_mw"
+max = 620

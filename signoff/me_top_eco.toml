@@ -33,24 +33,25 @@ sdc = ["constraints/me_top_eco_shift.sdc"]
 start = "$base_build/6_final.def"
 keep = ["clock_tree", "logic", "outline"]
 
-# At most 4% of the 68,107 placed cells of the base revision's top (run C2) may be added, resized or moved, 2,724
-# cells, and a cell that is both resized and moved counts twice in their sum.
+# At most 4% of the 52,236 placed cells of the base revision's top in release 1.1 (run T15, counted by
+# scripts/cell_classes.tcl) may be added, resized or moved, 2,089 cells, and a cell that is both resized and moved
+# counts twice in their sum.
 [[goal]]
 figure = "cells_added"
-max = 2724
+max = 2089
 
 [[goal]]
 figure = "cells_resized"
-max = 2724
+max = 2089
 
 [[goal]]
 figure = "cells_moved"
-max = 2724
+max = 2089
 
 [[goal]]
 figure = "cells_disturbed"
 value = "cells_added + cells_resized + cells_moved"
-max = 2724
+max = 2089
 
 # port budgets for the modes that the specification leaves open: the functional ports keep the base revision's
 # shares during shift, and the scan ports, which carry no function in func mode, keep a small share there

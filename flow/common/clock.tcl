@@ -55,11 +55,12 @@ proc clock_arrival_at {pin} {
 }
 
 # Each macro pin gets a buffer of its own, driven from the nearest net of the ungated tree that the edge reaches
-# at least lead before the registers' mean. The buffer stands beside the driver of that net, so that the net gains
-# only a pin and its registers keep their latency, and the buffer drives the long wire to the macro. The lead makes
-# up for that buffer and wire, so that the macros are clocked within the registers' spread: the skew limit counts
-# their clock pins too.
-proc attach_macro_clocks {detached clock master lead} {
+# between lead plus window and lead before the registers' mean. The buffer stands beside the driver of that net, so
+# that the net gains only a pin and its registers keep their latency, and the buffer drives the long wire to the
+# macro. The lead makes up for that buffer and wire, so that the macros are clocked within the registers' spread:
+# the skew limit counts their clock pins too. Without the window a high net of the tree, reached far earlier, can be
+# the nearest and clock its macro well ahead of the registers.
+proc attach_macro_clocks {detached clock master lead {window 1e9}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     estimate_parasitics -placement
@@ -75,7 +76,7 @@ proc attach_macro_clocks {detached clock master lead} {
             set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
             set arrival [clock_arrival_at $pin]
             if {$arrival eq ""} continue
-            if {$arrival <= $target} {
+            if {$arrival <= $target && $arrival >= $target - $window} {
                 dict set feeds $net [term_center $term]
             }
             if {$latest eq "" || $arrival > [lindex $latest 1]} {

@@ -51,3 +51,16 @@ proc save_stage {name} {
 }
 
 set_thread_count $::env(PNR_THREADS)
+
+# The platform's hold buffers (HB1xp67 to HB4xp67) give two to four times the delay of a BUFx2 in about its area,
+# but the bar on the smallest sizes (*xp*) keeps them out. The engine lets them in for hold repair alone, so that the
+# clock tree and setup repair keep to the sizes that leave the pins room; there they took the hold cells before the
+# memories' inputs from 2,170 to 725 (run E6). The top keeps them out: its hold ends are the spine's setup-critical
+# paths, and with them its setup fell to -65.7 ps (run T14).
+proc with_hold_cells {body} {
+    set cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $cells
+    set code [catch {uplevel 1 $body} result options]
+    set_dont_use $cells
+    return -options $options $result
+}

@@ -27,7 +27,7 @@ run_hook TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 set ::clock_tree_built 1
-attach_macro_clocks $macro_clocks clk $clock_macro_buffer $clock_macro_lead
+attach_macro_clocks $macro_clocks clk $clock_macro_buffer $clock_macro_lead $clock_macro_window
 detailed_placement
 
 # port budgets follow the tree
@@ -47,7 +47,7 @@ if {[cap_flavour SL L $fast_flavour_share]} {
 }
 
 # hold at both corners
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement
 global_connect

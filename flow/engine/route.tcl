@@ -26,7 +26,7 @@ if {[cap_flavour SL L $fast_flavour_share]} {
     estimate_parasitics -global_routing
     repair_timing -setup
 }
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/5_1_grt_congestion.rpt

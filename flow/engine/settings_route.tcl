@@ -4,9 +4,14 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_macro_buffer BUFx8_ASAP7_75t_L
 set clock_macro_lead 30
+# a memory hangs on a tree net reached no more than this much before its aim (see attach_macro_clocks)
+set clock_macro_window 15
 set clock_skew_aim 20
 set clock_cluster_size 24
-set clock_cluster_diameter 30
+# Clusters of up to 24 registers within 40 um: with 30 um the tree needed 736 leaf buffers and eight levels on the
+# placement of the table aim, 213 to 231 ps at SS; with 40 um it has 679 buffers and registers at 183 to 198 ps
+# (run E7).
+set clock_cluster_diameter 40
 set hold_margin 5
 
 # routing

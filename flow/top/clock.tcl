@@ -275,3 +275,44 @@ proc remove_delay {inst} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
 }
+
+# Routed, the top's tree comes out later in the east than in the west on sign-off's extraction, which neither its
+# estimate nor the layout tool's extraction foretells (run T14). Each leaf net of the tree whose registers are clocked on average more than half a step before the target
+# (the given share of the registers clocked no later, at the first corner) gets delay buffers ahead of its driver,
+# one step each, so that its registers come up to the target. The buffers stand beside the driver, so the upper
+# net only ends at them in place of the driver. Returns the buffers added.
+proc even_leaf_clocks {clock master step share} {
+    set block [ord::get_db_block]
+    set corner [[lindex [sta::scenes] 0] name]
+    set arrivals [dict get [::clock_arrival::sinks $clock] $corner]
+    set times [lsort -real [dict values $arrivals]]
+    set target [lindex $times [expr {int($share * ([llength $times] - 1))}]]
+    # registers by the buffer that drives their clock pin
+    set leaves [dict create]
+    dict for {pin time} $arrivals {
+        set name [get_full_name $pin]
+        set term [$block findITerm $name]
+        if {$term eq "NULL"} continue
+        set driver ""
+        foreach other [[$term getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+        dict lappend leaves [$driver getName] $time
+    }
+    set added {}
+    dict for {name list} $leaves {
+        set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+        set count [expr {int(round(($target - $mean) / $step))}]
+        if {$count < 1} continue
+        set driver [$block findInst $name]
+        for {set i 0} {$i < $count} {incr i} {
+            set input [buffer_term $driver input]
+            set driver [delay_ahead_of $input $master clk_even_[llength $added]]
+            lappend added $driver
+        }
+    }
+    puts [format "clock: %d delay buffers ahead of the leaf nets of %s, target %.1f ps at %s" [llength $added] \
+        $clock $target $corner]
+    return $added
+}

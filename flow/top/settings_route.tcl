@@ -4,16 +4,22 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUF
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx2_ASAP7_75t_L
-# Sign-off reads the trunk's long legs up to 20 ps slower at FF than the flow does, which makes the engine pins later
-# and takes hold from the paths into the engines. The top's registers are aimed this much after the engine
-# registers' middle.
-set clock_engine_allowance 15
+# The top's registers are aimed this much after the engine registers' middle at the clock tree, so that the paths
+# into the engines keep hold once routing has moved the engine pins. Sign-off's extraction clocks the engine pins 8
+# to 13 ps later at FF than the layout tool's (run T13), and the final report reads sign-off's extraction. At 15 ps
+# the top needed a delay buffer ahead of its root, which put the predictor inputs 9 ps short of setup; at 5 ps it
+# needs none and reads +7 ps hold at FF on those paths (run T14).
+set clock_engine_allowance 5
 set clock_skew_aim 20
+# After routing, leaf nets of the top's tree come up to the time by which this share of its registers is clocked on
+# sign-off's extraction, in steps of the delay buffer's delay at SS beside a clock buffer's input (run T14).
+set clock_even_share 0.5
+set clock_even_step 16
 set clock_cluster_size 48
 set clock_cluster_diameter 60
-# Sign-off reads hold at FF up to 5 ps below the layout's on the predictor inputs, whose budget counts from the mean
-# clock arrival, and 10 ps below it into the engines behind the trunk. The predictor inputs had 11.7 ps of setup at
-# sign-off with a 2 ps margin.
+# Hold margin of the top's repairs. With 3 ps the predictor inputs read setup +11.8 ps and hold -3.2 ps on
+# sign-off's extraction, with 4 ps hold -5.8 ps; with 7 ps their hold has room and the last repairs on sign-off's
+# extraction take their setup (run T14).
 set hold_margin 7
 
 # routing

@@ -2,6 +2,8 @@
 # the clock tree. The scan enable is timed as a plain net meanwhile, as in the repair hook, so that its slew is
 # repaired too.
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -rounds 2 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+with_hold_cells {
+    repair_routed_timing -rounds 2 -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+}
 set_case_analysis 0 [get_ports scan_en]

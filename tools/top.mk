@@ -73,11 +73,11 @@ $(TOP_DIR)/cts.hash: $(TOP_DIR)/3_place.odb $(TOP_SDC_FILES) $(ENGINE_LIB_SS) $(
   flow/top/clock.tcl $(TOP_LATE_FLOW) $(PNR_INPUTS) $(TOP_LATE_HOOKS) FORCE
 	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE) $(notdir $(FF_LIBS)))
 
-$(TOP_DIR)/route.hash: $(TOP_DIR)/4_cts.odb $(TOP_SDC_FILES) flow/top/route.tcl flow/top/congestion.tcl $(TOP_LATE_FLOW) \
+$(TOP_DIR)/route.hash: $(TOP_DIR)/4_cts.odb $(TOP_SDC_FILES) flow/top/route.tcl flow/top/congestion.tcl flow/top/clock.tcl eco/layout.tcl $(TOP_LATE_FLOW) \
   $(PNR_INPUTS) $(TOP_LATE_HOOKS) FORCE
 	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE) $(notdir $(FF_LIBS)))
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/5_2_route.odb $(TOP_SDC_FILES) flow/top/final.tcl flow/top/final_report.tcl flow/top/extract.tcl tools/top/report.tcl \
+$(TOP_DIR)/final.hash: $(TOP_DIR)/5_2_route.odb $(TOP_SDC_FILES) flow/top/final.tcl flow/top/hold_eco.tcl flow/top/even_eco.tcl eco/layout.tcl flow/top/final_report.tcl flow/top/extract.tcl tools/top/report.tcl \
   flow/top/clock.tcl $(TOP_LATE_FLOW) \
   $(PNR_INPUTS) $(TOP_LATE_HOOKS) FORCE
 	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE) $(notdir $(FF_LIBS)))
@@ -124,6 +124,12 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.hash
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.hash
 	@echo "fill and extraction of $(TOP)"
 	@$(top_late_env) $(call pnr_run,flow/top/final.tcl,$(TOP_DIR)/6_final.log)
+	@$(call extract_run,$(TECH_LEF) $(CELL_LEFS) $(ENGINE_LEF),$(TOP_DIR)/6_final.def,$(TOP_DIR)/6_final.spef)
+	@echo "balance of the routed tree of $(TOP) on its extracted wires"
+	@$(top_late_env) $(call pnr_run,flow/top/even_eco.tcl,$(TOP_DIR)/6_final_even.log)
+	@$(call extract_run,$(TECH_LEF) $(CELL_LEFS) $(ENGINE_LEF),$(TOP_DIR)/6_final.def,$(TOP_DIR)/6_final.spef)
+	@echo "last repairs of $(TOP) on its extracted wires"
+	@$(top_late_env) $(call pnr_run,flow/top/hold_eco.tcl,$(TOP_DIR)/6_final_hold.log)
 	@$(call extract_run,$(TECH_LEF) $(CELL_LEFS) $(ENGINE_LEF),$(TOP_DIR)/6_final.def,$(TOP_DIR)/6_final.spef)
 	@$(top_late_env) FLOW_HOOK_REPORT=tools/top/report.tcl \
 	  $(call pnr_run,flow/top/final_report.tcl,$(TOP_DIR)/6_final_report.log)

@@ -11,7 +11,7 @@ ECO_ENGINE_GDS ?= $(BUILD)/me_engine/6_final.gds
 ECO_SDC := constraints/me_top_eco_func.sdc
 ECO_SDC_FILES := constraints/me_top_eco_func.sdc constraints/me_top_eco_shift.sdc constraints/me_top_eco_ports.sdc
 ECO_CONFIG := signoff/$(ECO).toml
-ECO_SCRIPTS := eco/eco.tcl eco/layout.tcl eco/pins.tcl eco/final_report.tcl flow/top/extract.tcl
+ECO_SCRIPTS := eco/eco.tcl eco/final_repair.tcl eco/layout.tcl eco/pins.tcl eco/final_report.tcl flow/top/extract.tcl
 ECO_HOOKS := tools/top/setup.tcl tools/pnr_setup.tcl tools/top/report.tcl
 ECO_DISTURBANCE_LIMIT_PCT := 4
 
@@ -30,6 +30,9 @@ $(ECO_DIR)/eco.hash: $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.spef $(
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco.hash
 	@echo "ECO of $(TOP) on $(ECO_BASE_DIR)/6_final.odb"
 	@$(eco_env) SDC=$(ECO_SDC) $(call pnr_run,eco/eco.tcl,$(ECO_DIR)/6_final.log)
+	@$(call extract_run,$(TECH_LEF) $(CELL_LEFS) $(ECO_ENGINE_VIEWS)/me_engine.lef,$(ECO_DIR)/6_final.def,$(ECO_DIR)/6_final.spef)
+	@echo "last repairs of $(ECO) on its extracted wires"
+	@$(eco_env) SDC=$(ECO_SDC) $(call pnr_run,eco/final_repair.tcl,$(ECO_DIR)/6_final_repair.log)
 	@$(call extract_run,$(TECH_LEF) $(CELL_LEFS) $(ECO_ENGINE_VIEWS)/me_engine.lef,$(ECO_DIR)/6_final.def,$(ECO_DIR)/6_final.spef)
 	@$(eco_env) SDC=$(ECO_SDC) FLOW_HOOK_REPORT=tools/top/report.tcl \
 	  $(call pnr_run,eco/final_report.tcl,$(ECO_DIR)/6_final_report.log)

@@ -567,85 +567,124 @@ cells. ``scripts/cell_classes.tcl`` sorts the routed cells by class and follows 
 through plain logic to the registers, ports and macro pins that feed it, and forward to the pins that it ends on.
 ``make cell-classes`` runs it on both levels and adds up the block.
 
-.. list-table:: Hold buffers of release 1.0 by the path that they repair (run C2 layouts)
+Release 1.1 takes each class at its cause with the parts below, all in its flow. It places 8 x 45,548 + 52,236 =
+416,620 cells in the block (runs E7 and T15, rebuilt from a clean checkout in run C3), against the target of 420,000.
+
+.. list-table:: Placed cells by class and hold buffers by the path that they repair (runs C2 and T15 layouts)
    :header-rows: 1
 
-   * - path
-     - ``me_engine``
-     - ``me_top``
+   * - class or path
+     - ``me_engine`` 1.0
+     - ``me_engine`` 1.1
+     - ``me_top`` 1.0
+     - ``me_top`` 1.1
+   * - placed cells
+     - 51,685
+     - 45,548
+     - 68,107
+     - 52,236
+   * - setup repair cells
+     - 5,175
+     - 3,395
+     - 16,239
+     - 8,957
+   * - electrical repair cells
+     - 
+     - 16
+     - 14,150
+     - 1,646
+   * - clock tree cells
+     - 
+     - 679
+     - 
+     - 382
+   * - hold buffers, all
+     - 7,191
+     - 2,723
+     - 9,385
+     - 11,545
    * - from input ports
      - 392
+     - 166
      - 2,381
+     - 2,378
    * - into memory inputs (engine) or engine inputs (top)
      - 3,113
+     - 812
      - 6
+     - 1
    * - from engine outputs into top registers
      -
+     -
      - 6,782
+     - 8,964
    * - scan links in shift
      - 3,198
+     - 1,741
      - 212
+     - 195
    * - register to register behind another clock gate
      - 462
+     - 4
+     - 0
      - 0
    * - other register to register
      - 26
+     - 0
      - 4
-   * - all
-     - 7,191
-     - 9,385
+     - 7
 
-The recovery plan takes each class at its cause. Its parts were measured on trial layouts (runs E6, E7, T13 and
-T14); none of them is in the flow of release 1.0, whose layouts stay as they were. The flow of the best trial is kept
-as ``tools/trials/recovery.patch`` (``git apply`` on the project's root), so that it can be rebuilt.
+Empty cells were not counted by class in release 1.0. The top's hold buffers behind engine outputs rose by 2,182:
+its registers are aimed 5 ps after the engine registers' middle in place of 15 ps (below), and its final stage
+repairs hold with a 2 ps margin on sign-off's extraction. They stay; the cells that the top gave back elsewhere pay
+for them many times over.
 
 Timing aim of repairs
 ~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off times both levels by the libraries' tables on extracted wires, with no term for switching neighbours. The
-engine repairs under the layout tool's default aim, which adds that term, so its hold repair pads ends that sign-off
-reads as met: 1,212 of the 2,288 ends that the engine's hold repair took on at the clock tree missed only by it. Under
-the table aim, which the top has used since run T6, the trial engine places about 45,500 cells, with 2,721 hold
-buffers, 3,267 setup repair cells and 12.4% SLVT cells in place of 24.5% (run E6).
+Sign-off times both levels by the libraries' tables on extracted wires, with no term for switching neighbours. Under
+the layout tool's default aim, which adds that term, the engine's hold repair padded ends that sign-off reads as met:
+1,212 of the 2,288 ends that it took on at the clock tree missed only by that term. Both levels now repair under the
+table aim, which the top has used since run T6 (run E6).
 
 The layout tool also buffers nets into and over hardened blocks against what switching neighbours might do. No
 sign-off limit asks for that, and at the top it took the 14,150 electrical repair cells of release 1.0 on the
-spine's buses. Without these cures the trial tops place 49,200 to 51,600 cells with 1,200 to 1,800 electrical repair
-cells, so the spine buses need no repeater plan beyond the layer rule for long nets (M4 to M7 from 70 um).
+spine's buses. Without these cures the top places 1,646 electrical repair cells (run T15), so the spine buses need no
+repeater plan beyond the layer rule for long nets (M4 to M7 from 70 um), and sign-off's electrical check passes on
+them.
 
 Engine clock tree
 ~~~~~~~~~~~~~~~~~
 
 Under the table aim the engine's registers are placed less densely, and clusters of 24 registers within 30 um took
 736 leaf buffers and two more levels: the tree came out 30 ps deeper at SS (run E6). Clusters of 24 within 40 um give
-the tree of release 1.0 back, 679 clock buffers and registers at 182.6 to 197.9 ps at SS. That engine (run E7)
-places 45,548 cells and reads +14.1 ps setup and +9.7 ps hold at sign-off (``--only power,slack,clocks``), and its
-power is 74.12 mW against 75.01 mW.
+the tree of release 1.0 back, 679 clock buffers and registers at 182.6 to 197.9 ps at SS (run E7). That engine places
+45,548 cells, 12.1% of them SLVT in place of 24.5%, and reads +14.1 ps setup and +9.7 ps hold at sign-off.
 
 Hold cells
 ~~~~~~~~~~
 
 The platform's hold buffers (``HB1xp67`` to ``HB4xp67``) give two to four times the delay of a ``BUFx2`` in about its
 area. The bar on the smallest sizes keeps them out; the engine lets them in for hold repair alone, and its chains ahead
-of the memories' inputs, which need 50 ps of hold at every corner, fell from 2,170 to 673 cells. The top keeps them
+of the memories' inputs, which need 50 ps of hold at every corner, fell from 3,113 to 812 cells. The top keeps them
 out: its hold ends are the spine's setup-critical paths, and with them its setup fell to -65.7 ps (run T14).
 
 Memory clocks
 ~~~~~~~~~~~~~
 
-A memory's clock buffer is to hang on the nearest ungated tree net whose edge is between 30 and 45 ps ahead of the
+A memory's clock buffer hangs on the nearest ungated tree net whose edge is between 30 and 45 ps ahead of the
 registers' mean, not on any earlier one. Without the lower bound a high net of the tree was the nearest for one
-memory, which was then clocked 72 ps ahead of the registers. With it the trial engines clock their memories after
-the registers' middle (E7: 192.7 to 214.4 ps at SS against registers at 182.6 to 197.9 ps), since the buffer and its
-wire take more than the lead. Flat timing on the trial block still read a skew of 101.3 ps over every sink (run T14).
+memory, which was then clocked 72 ps ahead of the registers. With it the engine clocks its memories after the
+registers' middle (192.7 to 214.4 ps at SS against registers at 182.6 to 197.9 ps, run E7), since the buffer and
+its wire take more than the lead.
 
 Scan order
 ~~~~~~~~~~
 
 The chains stay ordered by location. A link from ``QN`` to ``SI`` at FF is shorter than the flop's hold time plus the
 8 ps hold uncertainty, so most links need one hold cell whatever the order. Relinking each chain by clock arrival
-after the tree, latest first in 3 ps bins, removed 340 of the trial engine's 1,711 scan hold cells but lengthened the
-functional ``QN`` nets that carry the links, which cost 950 setup repair cells and took setup to -12.6 ps.
+after the tree, latest first in 3 ps bins, removed 340 of a trial engine's 1,711 scan hold cells but lengthened the
+functional ``QN`` nets that carry the links, which cost 950 setup repair cells and took setup to -12.6 ps (run E6).
 
 Partition budgets and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,41 +702,58 @@ Flow against sign-off
 
 The layout tool's extractor and the sign-off command's extractor read the same routed top differently. On release
 1.0's top the sign-off extraction gives the long nets over the engines 4 to 15% more capacitance and all nets about
-6% less in sum. The top's final stage therefore extracts with OpenROAD's extractor, run as the sign-off command runs
-it, and its report reads that SPEF at both corners by the tables alone. On the routed top of release 1.0 it reads
-+8.3 ps setup and +0.6 ps hold, against sign-off's +7.9 and +1.2 ps (run T13). The repairs still extract inside the
-layout tool, which reads the predictor inputs' hold at FF about 10 ps better than the final report does (run T14).
+6% less in sum (run T13), and it clocks the top's registers later in the east than in the west (10 to 30 ps), which
+the layout tool's extraction does not see (run T14). The top's and the ECO's final stages therefore extract with
+OpenROAD's extractor, run as the sign-off command runs it, and their last repairs and reports read that SPEF at both
+corners by the tables alone. The final reports then agree with sign-off within 2 ps at the worst setup and hold
+ends: the engine reads +12.3 and +9.9 ps against sign-off's +14.1 and +9.7 ps, the top +2.3 and +1.5 ps against
++3.6 and +2.0 ps (runs E7 and T15). What remains of the allowances:
 
-The top on the recovered engine
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+- The top's routed repairs keep a 7 ps hold margin and one more round on the predictor inputs with a 7 ps allowance
+  on their budgets: their extraction reads those paths about 10 ps better at FF than sign-off's (run T14). The last
+  repair on sign-off's extraction closes what these leave, with a 2 ps hold margin for the new nets, which are timed
+  on estimates until they are extracted: with 0.5 ps two predictor inputs read -0.4 ps once extracted (run T14).
+- The ECO's extra hold round on the predictor inputs with a 7 ps allowance is gone: the ECO reads the base through
+  sign-off's extraction and reads the base's hold as the base's final report does (+1.5 ps at FF), and the round
+  shrank their port buffers for hold, which took their setup to -18.9 ps (run X4).
+- The ECO's 40 ps allowance on its output budgets for flat timing stays; flat timing of the ECO revision on the new
+  base reads it (run C3).
+
+The routed top
+~~~~~~~~~~~~~~
 
 On run E7's engine the top's aim into the engines drops from 15 to 5 ps, so that the top needs no delay buffer ahead
-of its root. The best trial (run T14) balances the top's routed tree on sign-off's extraction after fill and repairs
-setup and hold there. It places 52,157 cells, so the block would place 8 x 45,548 + 52,157 = 416,541 cells against
-the target of 420,000; an earlier trial with 564 fewer cells read 26.58 mW at the top by sign-off's power check,
-about 619.5 mW with eight engines of 74.12 mW, against 620 mW. It misses only on two predictor inputs: hold -0.4 ps
-at FF with setup +3.0 ps at SS on the final report. Flat timing on a neighbouring trial (the same flow at another
-balance aim) reads setup +10.2 ps, hold +8.1 ps and a skew of 105.6 ps.
+of its root. Its final stage then takes the routed, filled layout through four steps, each on sign-off's
+extraction (run T15):
 
-What limits it is the top's routed tree as sign-off's extraction reads it. At the clock tree its registers spread
-over 11 to 13 ps; routed, sign-off's extraction clocks them later in the east than in the west (10 to 30 ps; release
-1.0's top had 13 ps), and they spread over 27 to 44 ps against 21 ps in release 1.0. The layout tool's own extraction
-reads the same routed tree as even (16.7 ps of spread on one trial, no slope), since it gives the clock nets
-over the engines less capacitance than sign-off's (run T13), so every balance inside the routed repairs is blind to
-it. The predictor inputs, whose budget counts from a register near the mean arrival, then have a window of setup
-and hold that the hold cells' granularity cannot meet from both sides. Three ways at it did not close it (run T14):
+1. The leaf nets whose registers come early get delay buffers (``BUFx2``) ahead of their drivers, up to the time by
+   which half of the top's registers are clocked, in steps of 16 ps; this takes out the east-west slope that only
+   sign-off's extraction reads (spread 24.9 ps at SS).
+2. The tie cells' constant nets are not timed by the layout tool, so the buffers that the design repair put on them
+   were never sized; sign-off read 328.6 ps against the 320 ps slew limit on the tie-high net's chain to the reset
+   synchronizers (run T15). Each load now gets a tie cell of its own beside it, and the buffers go.
+3. Setup with a 2 ps margin, hold with a 2 ps margin, and setup again are repaired.
+4. New and resized cells are legalized with every other cell locked, the changed nets are routed again, the rows are
+   filled, and the layout is extracted again for the final report.
 
-- the layout tool's evening of the routed tree before the routed repairs: its rounds are judged by a skew that counts
-  the engines' own trees, and were kept in two runs (spread 25 to 27 ps) and undone in five.
-- the top's hold margin at 3 ps in place of 7 ps, with the predictor round's allowance set from the measured 10 ps and
-  a last hold repair on sign-off's extraction: setup +3.0 ps and hold -3.2 ps, or with the last repair setup -3.7 ps
-  and hold -4.7 ps.
-- delay buffers ahead of the leaf nets whose registers come early by the layout tool's extraction: 8 to 616 buffers,
-  and a spread of 38.9 to 55.5 ps on sign-off's. The same on sign-off's extraction after fill, with setup and hold
-  repaired there, is the best trial above (spread 24.9 ps).
+The top places 52,236 cells, reads +2.3 ps setup at SS and +1.5 ps hold at FF in its final report, and sign-off reads
++3.6 and +2.0 ps (run T15). The predictor inputs still set both ends: their budget counts from a register near the
+mean arrival, and a hold buffer there costs about twice its FF delay at SS.
 
-The next step is a balance on sign-off's extraction that reaches the predictor inputs' own leaves, or an extraction
-inside the layout tool that reads the clock nets over the engines as sign-off does.
+ECO revision on the recovered base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO runs its own scripts on the new base. Its repair reads the moved result pins on the layout tool's own
+extraction, which left the fill inputs, whose registers stand in the west, 5.4 ps short of setup at SS at the 52%
+budget (run X4). A last repair on sign-off's extraction after fill, as at the base, closes them: the ECO's final
+report reads +2.9 ps setup and +0.8 ps hold. Its limits follow the new base: 4% of 52,236 cells is 2,089.
+
+Power
+~~~~~
+
+Power at the typical corner on the bench workload, by sign-off's power check: the engine 74.12 mW (75.01 in release
+1.0), the top's own cells 26.74 mW (27.57), so the block reads 8 x 74.12 + 26.74 = 619.7 mW against the target of
+620 mW (627.6 in release 1.0). Macros take 56.83 mW of each engine's power, and no RTL change for power was made.
 
 RTL freeze
 ----------

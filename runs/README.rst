@@ -309,3 +309,23 @@ first column.
      - 0
      - 52,157 (best trial); trials 49,169 to 66,172
      - block 416,541 cells; flat skew 105.6 ps on a neighbouring trial; 26.58 mW at the top on a trial of 51,593 cells
+   * - T15 (``t15_top_final_stage.rst``)
+     - ``me_top``
+     - the final stage of release 1.1 on E7's engine, to GDS; sign-off slack, electrical, clocks and power
+     - +3.6 (sign-off); +2.3 (flow)
+     - 0
+     - +2.0 (FF, sign-off); +1.5 (FF, flow)
+     - 0
+     - 0
+     - 52,236
+     - block 416,620 cells; top alone 26.74 mW, block 619.7 mW
+   * - X4 (``x4_eco_on_recovered_base.rst``)
+     - ``me_top_eco``
+     - the ECO on T15's base, to GDS; the predictor hold round removed, a last repair on sign-off's extraction
+     - +2.9 (flow); first try -17.2
+     - 0
+     - +0.8 (FF, flow)
+     - 0
+     - 0
+     - 52,236
+     - 306 cells disturbed (110 resized, 196 moved), limit 2,089

@@ -148,7 +148,5 @@ breaking hold. Flat timing at the 60th percentile aim: setup +10.2 ps, hold +8.1
 105.6 ps over 94,035 flops (insertion 382.7 to 488.3 ps); it was not run at the median aim. Power was not measured
 on these rows; they hold 427 to 564 cells more than the fifth row.
 
-None of these layouts is kept; the median-aim row's flow is ``tools/trials/recovery.patch``. The ECO revision
-was not run on any of them. The next step is a balance on the sign-off extraction that reaches the predictor
-inputs' own leaves, or an extraction inside the layout tool that reads the clock nets over the engines as sign-off
-does.
+None of these layouts is kept. The ECO revision was not run on any of them. The median-aim row's flow went into the
+flow of release 1.1 with the changes of run T15, which closes it.

@@ -264,8 +264,8 @@ wait for the recovered layouts that release 1.1 will sign off. Runs E7 and T14 a
        configuration still allows 2,724 (4% of 68,106). An ECO of 1,997 to 2,724 cells would pass sign-off and fail
        the project's own count.
      - high
-     - Open: the ECO's limits are derived again from the base that it runs on, when the base changes. The release 1.0
-       ECO (618 cells, 1.24% of the new base) would fit.
+     - The ECO's limits are derived from the base that it runs on: 4% of release 1.1's 52,236 cells is 2,089, in the
+       sign-off configuration and in the project's check, and the ECO disturbs 306 cells (run X4).
      - ``make check-eco-disturbance``
    * - 29
      - The ECO's 40 ps flat allowance on output budgets covers release 1.0's offset between the mean over all registers
@@ -301,3 +301,94 @@ wait for the recovered layouts that release 1.1 will sign off. Runs E7 and T14 a
      - low
      - The sentence is corrected; the enable has +192.9 ps of setup in flat timing.
      - run T13
+
+Review of release 1.1's flow
+----------------------------
+
+The flow of release 1.1 (runs T15 and X4) was worked through on its layouts before the clean run C3, by cases: hold at
+FF across the engine boundary, skew with the final stage's leaf balance, the ECO's disturbance on the new base, the
+tie cells, and the specification's figures against the reports. Flat timing, the top's whole sign-off and the ECO's
+sign-off were not among the layouts' reports then; they ran in C3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - The ECO's repairs resize registers: 13 on the new base (fill and predictor input registers), two of them also
+       moved, so four leaf clock nets lose their wires and are routed again (+1.0% to +7.4% of capacitance). No clock
+       cell changes, but the leaf nets' loads do, and the project's disturbance check compares loads by name only.
+     - medium
+     - Open. Sign-off's frozen check of the clock tree judges it; the fix would hold every register by
+       ``set_dont_touch`` in both ECO repair scripts.
+     - ECO sign-off ``frozen``, run C3
+   * - 35
+     - The ECO's hold repair runs at a margin of -0.01 ps, so an end between -0.01 and 0 ps counts as met, and no
+       repair follows the last extraction. The ECO ends at +0.84 ps hold at FF against the base's +1.48 ps.
+     - medium
+     - Open. The negative margin stops the repair padding ends that it finds narrowly met, which took the fill inputs'
+       setup (run X4); a repair of missed ends alone at a small positive margin would serve both.
+     - ECO final report, ECO sign-off ``slack``, run C3
+   * - 36
+     - Neither ECO repair script keeps the repair from rebuilding logic, which the frozen logic check forbids. It did
+       not happen on the new base.
+     - medium
+     - Open: keep logic in both scripts.
+     - ECO sign-off ``frozen``, ``make equiv-eco``, run C3
+   * - 37
+     - The final stage's leaf balance is made once and not timed again: 15 of its 49 leaves land more than 8 ps past
+       the target, 18 leaves stay more than 8 ps early, and a slope of about 6 ps remains. It sets both ends of the
+       top's 24.9 ps spread against the tree's 20 ps bound.
+     - medium
+     - The specification states it. Open: time the tree after each round and take back a buffer that overshoots.
+     - final report clock summary, ``make check-flat-timing``, run C3
+   * - 38
+     - The specification put the 2,182 more hold buffers behind engine outputs down to the earlier aim into the engines
+       and the final stage's margin. The earlier aim makes that hold easier, and the final stage added 575 hold buffers
+       in all; every engine-to-top end has at least +34.1 ps of hold at FF.
+     - low
+     - The statement is withdrawn and the cause stays open in the specification.
+     - ``make cell-classes``, run T15
+   * - 39
+     - The boundary figures and the aim into the engines in the specification were those of release 1.0 and of the
+       trial layouts of run T13 (15 ps aim, +35.3 and +29.0 ps).
+     - low
+     - The specification gives the 5 ps aim, where it lands (+8.2 ps at SS, +1.8 ps at FF) and release 1.1's boundary
+       hold (+29.6 ps in, +34.1 ps out).
+     - runs T15 and C3
+   * - 40
+     - The ECO's section gave release 1.0's base (68,107 cells, limit 2,724, 432 clock cells), the removed predictor
+       hold round and the old pin places.
+     - low
+     - Updated from the release 1.1 logs (52,236 cells, 2,089, 433 clock cells, pins at 0.240 um from y 207.948 um).
+     - run X4
+   * - 41
+     - The tie step follows buffers only, not inverter pairs, and nothing checks that each tie output then drives one
+       load, or keeps a later repair from sharing tie cells again.
+     - low
+     - Open. On release 1.1 it removed 8 buffers and placed 28 tie cells, one for each load; sign-off's electrical
+       check passes.
+     - sign-off ``electrical``, run T15
+   * - 42
+     - The engine's whole sign-off on the new layout fails its record check, since ``runs/signoff.csv`` holds release
+       1.0's cell area and wire length.
+     - medium
+     - The record is written again by the clean run of release 1.1.
+     - run C3
+   * - 43
+     - The top's power goal covers the block, but a partial run of the top counts the engines at 0 mW; the 619.7 mW of
+       run T15 was a sum by hand.
+     - low
+     - The whole sign-off counts each engine at its own run's power; run C3 reads the goal on that figure.
+     - top sign-off ``goals``, run C3
+   * - 44
+     - The final stage and the ECO leave ``scan_en`` and ``test_mode`` under case analysis, so their slews are sized only
+       in the routed repair. Sign-off reads 306.9 ps on ``u_engine3/test_mode`` against 320 ps.
+     - low
+     - Open: lift the case analysis for a design repair in the final stage, as the routed repair does.
+     - sign-off ``electrical``

@@ -516,26 +516,29 @@ arrival, with no credit for the path that two sinks share. A memory clocked earl
      - 650 ps
    * - skew
      - 40 ps
-     - 30 ps between engine pins, 20 ps between a top register and its aim, 15 ps after the middle of the engine registers
+     - 30 ps between engine pins, 20 ps between a top register and its aim, 5 ps after the middle of the engine registers
      - 120 ps
 
 The insertion budgets add to 550 ps, or 578 ps with the late derate, which leaves 72 ps for the driving cell and for the
 difference between estimated and extracted clock wires. The derates add 5% of the latest and of the earliest arrival to
 the skew, about 50 ps at these delays, so at 550 ps the nominal spread over all sinks may be 68 ps. The engine and pin
 budgets together allow 70 ps, or 121.5 ps derated, so they cannot all be used up at once, and the flat check holds the
-hierarchy to the limit. The top's registers are aimed 15 ps after the middle of the engine registers' span, not at
-the engine pins, which are earlier by the engine's tree. The 15 ps allow for the trunk's long legs, about 2.8 kOhm
-each, on which the sign-off extraction reads more capacitance than the layout tool's, so that sign-off clocks the
-engine pins 8 to 13 ps later than the repairs see them at both corners (run T13), which takes hold from the paths
-into the engines. The setup and hold uncertainties, 20 ps and 8 ps in every mode, come on
+hierarchy to the limit. The top's registers are aimed 5 ps after the middle of the engine registers' span, not at
+the engine pins, which are earlier by the engine's tree. Release 1.0 aimed 15 ps after it, to allow for the trunk's
+long legs, on which the sign-off extraction reads more capacitance than the layout tool's and clocks the engine pins
+8 to 13 ps later (run T13); on the shallower tree of run E7 that aim needed a delay buffer ahead of the top's root,
+which cost the predictor inputs 9 ps of setup (run T14). At 5 ps the routed top's mean lands 8.2 ps after the engine
+registers' middle at SS and 1.8 ps at FF, its registers 12.0 ps before to 11.4 ps after it at FF, and sign-off reads
+at least +29.6 ps of hold into the engines and +34.1 ps out of them at FF (run T15). The setup and hold uncertainties, 20 ps and 8 ps in every mode, come on
 top of the propagated clocks, and no skew is taken out of them. Port delays are set against the mean clock arrival at
 the level's registers, so insertion delay takes nothing from the port budgets. Sign-off reads the hold of the
-predictor inputs at FF about 6 ps worse than the layout flow and their setup at SS about 9 ps better, so the top's
-routed repair gives them one more hold round with their hold budgets 7 ps tighter, which may take setup slack that
-the flow reads as short (run T12).
+predictor inputs at FF about 10 ps worse than the routed repairs' own extraction does, so the top's routed repair
+gives them one more hold round with their hold budgets 7 ps tighter, which may take setup slack that the flow reads
+as short (runs T12 and T14). The final stage then repairs what is left on sign-off's extraction (section Cell and
+power recovery).
 
 The engine's tree is built from ``clk`` at the middle of the north edge with ``BUFx4`` to ``BUFx16f`` (root
-``BUFx16f``), clusters of at most 24 flops within 30 um and a skew bound of 20 ps. Clock gates are leaves of the tree and
+``BUFx16f``), clusters of at most 24 flops within 40 um and a skew bound of 20 ps. Clock gates are leaves of the tree and
 get buffers ahead of them where their edges would be slow. This does not hold a gate's clock back to that of the
 registers that drive its enable: in release 1.0 ``u_sad_array.u_sad_gate`` is clocked 121 ps before
 ``u_window_align.right_q`` at SS, which its enable's setup can afford (+192.9 ps in flat timing of run T13's trial
@@ -634,10 +637,10 @@ Release 1.1 takes each class at its cause with the parts below, all in its flow.
      - 4
      - 7
 
-Empty cells were not counted by class in release 1.0. The top's hold buffers behind engine outputs rose by 2,182:
-its registers are aimed 5 ps after the engine registers' middle in place of 15 ps (below), and its final stage
-repairs hold with a 2 ps margin on sign-off's extraction. They stay; the cells that the top gave back elsewhere pay
-for them many times over.
+Empty cells were not counted by class in release 1.0. The top's hold buffers behind engine outputs rose by 2,182,
+and the cause is not known. The earlier aim into the engines makes that hold easier, and the final stage's hold
+repair added only 575 buffers in all. Every end whose worst hold path starts at an engine reads at least +34.1 ps
+at FF at sign-off (run T15), so many of these buffers may not be needed; the chains were left in this release.
 
 Timing aim of repairs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -689,9 +692,9 @@ functional ``QN`` nets that carry the links, which cost 950 setup repair cells a
 Partition budgets and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine's port budgets stay as they are: at least 5% of the period outside on inputs at FF and 0 on outputs. In flat
-timing at FF on the trial layouts of run T13 every path into an engine has at least +35.3 ps of hold and every path
-out of one at least +29.0 ps. The top's hold cells behind engine outputs serve 163 top registers for each engine, so
+The engine's port budgets stay as they are: at least 5% of the period outside on inputs at FF and 0 on outputs. On
+release 1.1's top, sign-off reads at least +29.6 ps of hold at FF on every path into an engine and +34.1 ps on every
+path out of one, timed with the engine's views (run T15); flat timing reads the same boundary in run C3. The top's hold cells behind engine outputs serve 163 top registers for each engine, so
 holding them in the engine would cost about as many cells. The engine keeps its 5 ps hold margin: its hold reads the
 same alone and inside the flat top on the trial layouts, but the sign-off command's help (topic closing) reports a
 block's hold 4 to 6 ps worse inside a top than alone on this platform, and the margin costs 272 to 545 cells an
@@ -727,8 +730,10 @@ of its root. Its final stage then takes the routed, filled layout through four s
 extraction (run T15):
 
 1. The leaf nets whose registers come early get delay buffers (``BUFx2``) ahead of their drivers, up to the time by
-   which half of the top's registers are clocked, in steps of 16 ps; this takes out the east-west slope that only
-   sign-off's extraction reads (spread 24.9 ps at SS).
+   which half of the top's registers are clocked, in steps of 16 ps. This reduces the east-west slope that only
+   sign-off's extraction reads. The step is made once and is not timed again: 15 of its 49 leaves land more than
+   8 ps past the target and 18 leaves stay more than 8 ps early, so it sets both ends of the top's spread (24.9 ps at
+   SS against the tree's 20 ps bound), and a slope of about 6 ps remains.
 2. The tie cells' constant nets are not timed by the layout tool, so the buffers that the design repair put on them
    were never sized; sign-off read 328.6 ps against the 320 ps slew limit on the tie-high net's chain to the reset
    synchronizers (run T15). Each load now gets a tie cell of its own beside it, and the buffers go.
@@ -736,8 +741,8 @@ extraction (run T15):
 4. New and resized cells are legalized with every other cell locked, the changed nets are routed again, the rows are
    filled, and the layout is extracted again for the final report.
 
-The top places 52,236 cells, reads +2.3 ps setup at SS and +1.5 ps hold at FF in its final report, and sign-off reads
-+3.6 and +2.0 ps (run T15). The predictor inputs still set both ends: their budget counts from a register near the
+The top places 52,236 cells (52,208 in its final report, which leaves the 28 tie cells out), reads +2.3 ps setup at SS
+and +1.5 ps hold at FF in its final report, and sign-off reads +3.6 and +2.0 ps (run T15). The predictor inputs still set both ends: their budget counts from a register near the
 mean arrival, and a hold buffer there costs about twice its FF delay at SS.
 
 ECO revision on the recovered base
@@ -746,7 +751,8 @@ ECO revision on the recovered base
 The ECO runs its own scripts on the new base. Its repair reads the moved result pins on the layout tool's own
 extraction, which left the fill inputs, whose registers stand in the west, 5.4 ps short of setup at SS at the 52%
 budget (run X4). A last repair on sign-off's extraction after fill, as at the base, closes them: the ECO's final
-report reads +2.9 ps setup and +0.8 ps hold. Its limits follow the new base: 4% of 52,236 cells is 2,089.
+report reads +2.9 ps setup and +0.8 ps hold (+0.6 ps setup in the mode timing, which aims with the repairs' 1% on
+late data). Its limits follow the new base: 4% of 52,236 cells is 2,089.
 
 Power
 ~~~~~
@@ -798,7 +804,7 @@ Result pins
 Each of the 194 result ports is placed beside the registers that drive it or that it feeds, found through the timing
 graph: the 192 ``u_merge.result_data`` registers, ``u_merge.out_valid`` and the east reset synchronizer for
 ``result_valid``, and ``u_merge.out_valid`` and the two release registers for ``result_ready``. A port's height is the
-mean height of its registers, and these span y 193.185 to 256.365 um in the base revision of runs T11 and T12.
+mean height of its registers, and these span y 205.605 to 256.635 um in the base revision of release 1.1 (run X4).
 
 .. list-table::
    :header-rows: 1
@@ -818,11 +824,11 @@ mean height of its registers, and these span y 193.185 to 256.365 um in the base
      - by register height, south to north
      - no two wires between the registers and their pins cross; ports of equal height go by name
    * - pitch
-     - 0.288 um, six M4 tracks
-     - the registers' span of 63.180 um over 193 gaps gives 0.327 um, rounded down to whole 0.048 um tracks and never
+     - 0.240 um, five M4 tracks
+     - the registers' span of 51.030 um over 193 gaps gives 0.264 um, rounded down to whole 0.048 um tracks and never
        under the base revision's two tracks
    * - pins
-     - y 197.004 to 252.588 um
+     - y 207.948 to 254.268 um
      - the row of pins is centred on the registers' span, with the first pin on an M4 track
 
 The buffer that ``buffer_ports`` put on each result port follows its pin to the east end of the rows.
@@ -830,24 +836,26 @@ The buffer that ``buffer_ports`` put on each result port follows its pin to the 
 Disturbance
 ~~~~~~~~~~~
 
-The base revision's routed top holds 68,106 instances on signal nets besides the eight engines in run T11, and
-68,107 in run T12, the base of release 1.0. Tap, fill and decap cells have no signal pin and are not counted. 4% of
-either is 2,724 cells, the most that the ECO may add, resize or
-move. The clock network runs from ``clk`` and ``ring_clk`` through buffers, inverters and clock gates to the clock
-pins of registers and engines, and none of its 432 cells may change master, place or loads. The sign-off configuration holds
-``cells_added``, ``cells_resized`` and ``cells_moved`` and their sum to 2,724, so a cell that is resized and moved counts
-twice there. The project's disturbance check counts each cell once against the same limit, and also fails on a new flop
+The base revision's routed top holds 52,236 instances on signal nets besides the eight engines in release 1.1 (run
+T15; 68,107 in release 1.0). Tap, fill and decap cells have no signal pin and are not counted. 4% of it is 2,089
+cells, the most that the ECO may add, resize or move. The clock network runs from ``clk`` and ``ring_clk`` through
+buffers, inverters and clock gates to the clock pins of registers and engines, and none of its 433 cells may change
+master, place or loads. The sign-off configuration holds ``cells_added``, ``cells_resized`` and ``cells_moved`` and
+their sum to 2,089, so a cell that is resized and moved counts twice there. The project's disturbance check counts each cell once against the same limit, and also fails on a new flop
 or a changed clock cell.
 
-The ECO runs in two rounds on the base revision's database and its extracted wires, with the clock network held by
+The ECO runs in three rounds on the base revision's database and its extracted wires, with the clock network held by
 ``set_dont_touch``. The first places the result pins and moves their port buffers, the second repairs setup with a
 margin of 6 ps, for the estimated wires of the nets that it changes, and hold only where it fails. In each round the
 cells that kept their master and place are locked while the others are legalized, the nets whose pins changed or moved
 lose their wires, and incremental global routing and detailed routing follow. The fill cells go back after the
-second round, and the layout is extracted again.
+second round, and the layout is extracted as sign-off extracts it. The third round repairs setup with a 2 ps margin
+and hold where it fails on that extraction (``eco/final_repair.tcl``), since the second reads the moved pins through
+the layout tool's own extraction, and the layout is filled and extracted again.
 
 Flat timing counts an output budget from the mean arrival over every register, engines included, and gives no credit
 for the clock path that the launching top register shares with the top's registers; on the first ECO layout it read
 the revised outputs 26 to 35 ps worse than the top's own reading (run X2). The second round therefore repairs setup
 once more with every output budget on ``clk`` 40 ps tighter, without copying registers, and then sets the budgets back.
-It also repairs the predictor inputs' hold with the same 7 ps allowance as the base revision's routed repair.
+Release 1.0 also repaired the predictor inputs' hold there with a 7 ps allowance; on the recovered base that round
+took their setup to -18.9 ps and was removed (run X4).

@@ -573,7 +573,7 @@ through plain logic to the registers, ports and macro pins that feed it, and for
 Release 1.1 takes each class at its cause with the parts below, all in its flow. It places 8 x 45,548 + 52,236 =
 416,620 cells in the block (runs E7 and T15, rebuilt from a clean checkout in run C3), against the target of 420,000.
 
-.. list-table:: Placed cells by class and hold buffers by the path that they repair (runs C2 and T15 layouts)
+.. list-table:: Placed cells by class and hold buffers by the path that they repair (layouts of both releases, run C3)
    :header-rows: 1
 
    * - class or path
@@ -586,21 +586,36 @@ Release 1.1 takes each class at its cause with the parts below, all in its flow.
      - 45,548
      - 68,107
      - 52,236
+   * - cells from synthesis
+     - 37,911
+     - 38,188
+     - 27,129
+     - 28,900
+   * - port buffers
+     - 547
+     - 547
+     - 772
+     - 778
    * - setup repair cells
      - 5,175
      - 3,395
      - 16,239
      - 8,957
    * - electrical repair cells
-     - 
+     - 155
      - 16
      - 14,150
      - 1,646
    * - clock tree cells
-     - 
+     - 706
      - 679
-     - 
+     - 430
      - 382
+   * - tie cells
+     - 0
+     - 0
+     - 2
+     - 28
    * - hold buffers, all
      - 7,191
      - 2,723
@@ -637,7 +652,7 @@ Release 1.1 takes each class at its cause with the parts below, all in its flow.
      - 4
      - 7
 
-Empty cells were not counted by class in release 1.0. The top's hold buffers behind engine outputs rose by 2,182,
+The top's hold buffers behind engine outputs rose by 2,182,
 and the cause is not known. The earlier aim into the engines makes that hold easier, and the final stage's hold
 repair added only 575 buffers in all. Every end whose worst hold path starts at an engine reads at least +34.1 ps
 at FF at sign-off (run T15), so many of these buffers may not be needed; the chains were left in this release.

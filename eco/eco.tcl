@@ -49,12 +49,14 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # register, the engines' included, and gives no credit for the clock path that a launching top register shares with
 # the top's own registers. On the first ECO layout (run C1) flat timing read fill_ready 35.1 ps and result_data[41]
 # 26.4 ps worse than this session did, and a repair that tightened only the revised ports took pred_ready to -8.1 ps
-# in flat timing (run X2). Every output budget on clk is therefore repaired here with that difference and some
-# picoseconds more, and then set back. The budgets are read from the constraints as this session holds them, and
+# in flat timing (run X2). On the recovered base, whose top registers lie later against the engines', the
+# difference is larger: with 40 ps here, flat timing read result_valid at -3.8 ps where this session read +51.6 ps
+# (run C3). Every output budget on clk is therefore repaired here with that difference and some picoseconds more,
+# and then set back. The budgets are read from the constraints as this session holds them, and
 # are counted from the register that is nearest the mean now that the wires are read (the constraints chose theirs
 # before). No new register and no clock cell may change, so registers are not copied and the clock network stays
 # held.
-set eco_flat_allowance 40
+set eco_flat_allowance 60
 set budget_file $::env(OUT_DIR)/6_final_budgets.sdc
 write_sdc $budget_file
 set output_budgets {}

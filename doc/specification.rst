@@ -734,8 +734,9 @@ ends: the engine reads +12.3 and +9.9 ps against sign-off's +14.1 and +9.7 ps, t
 - The ECO's extra hold round on the predictor inputs with a 7 ps allowance is gone: the ECO reads the base through
   sign-off's extraction and reads the base's hold as the base's final report does (+1.5 ps at FF), and the round
   shrank their port buffers for hold, which took their setup to -18.9 ps (run X4).
-- The ECO's 40 ps allowance on its output budgets for flat timing stays; flat timing of the ECO revision on the new
-  base reads it (run C3).
+- The ECO's allowance on its output budgets for flat timing was measured again on the new base: with 40 ps, flat
+  timing read ``result_valid`` at -3.8 ps where the ECO's session read +51.6 ps, a difference of 55.4 ps, so the
+  allowance is 60 ps (run C3).
 
 The routed top
 ~~~~~~~~~~~~~~
@@ -870,7 +871,8 @@ the layout tool's own extraction, and the layout is filled and extracted again.
 
 Flat timing counts an output budget from the mean arrival over every register, engines included, and gives no credit
 for the clock path that the launching top register shares with the top's registers; on the first ECO layout it read
-the revised outputs 26 to 35 ps worse than the top's own reading (run X2). The second round therefore repairs setup
-once more with every output budget on ``clk`` 40 ps tighter, without copying registers, and then sets the budgets back.
+the revised outputs 26 to 35 ps worse than the top's own reading (run X2), and on the recovered base 55.4 ps worse
+(run C3). The second round therefore repairs setup once more with every output budget on ``clk`` 60 ps tighter,
+without copying registers, and then sets the budgets back.
 Release 1.0 also repaired the predictor inputs' hold there with a 7 ps allowance; on the recovered base that round
 took their setup to -18.9 ps and was removed (run X4).

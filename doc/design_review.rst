@@ -210,8 +210,9 @@ Review of the cell and power recovery plan
 ------------------------------------------
 
 The plan of the section on cell and power recovery in the specification was worked through on the trial layouts of
-runs E6 and T13, with flat timing at FF added for the boundary. The fixes below are in the plan; those marked open
-wait for the recovered layouts that release 1.1 will sign off. Runs E7 and T14 added figures to cases 23, 25 and 32.
+runs E6 and T13, with flat timing at FF added for the boundary. The fixes below are in the plan. Runs E7 and T14
+added figures to cases 23, 25 and 32, and the clean run of release 1.1 (C3) to cases 23, 28 and 29; the cases still
+marked open stay open in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +231,9 @@ wait for the recovered layouts that release 1.1 will sign off. Runs E7 and T14 a
      - Open: hold the top's routed tree to its 20 ps budget around the aim (about 118 ps flat). The aim cannot drop far,
        since engine-to-top setup has +12.8 ps in flat timing at SS. On run E7's shallower engine and a 5 ps aim, flat
        timing reads a skew of 101.3 ps (run T14), but the top's routed tree still spreads over 26.9 ps, which sign-off's
-       extraction reads and the layout tool's does not.
-     - ``make check-flat-timing``, runs T13 and T14
+       extraction reads and the layout tool's does not. Release 1.1 evens the routed leaves on sign-off's extraction
+       (spread 24.9 ps) and reads 105.9 ps of flat skew over every sink (run C3).
+     - ``make check-flat-timing``, runs T13, T14 and C3
    * - 24
      - The 15 ps aim into the engines was given three different sizes (20, 10 and 6 to 11 ps), the last measured on a
        top register.
@@ -265,15 +267,17 @@ wait for the recovered layouts that release 1.1 will sign off. Runs E7 and T14 a
        the project's own count.
      - high
      - The ECO's limits are derived from the base that it runs on: 4% of release 1.1's 52,236 cells is 2,089, in the
-       sign-off configuration and in the project's check, and the ECO disturbs 306 cells (run X4).
+       sign-off configuration and in the project's check, and the ECO disturbs 307 cells (run C3).
      - ``make check-eco-disturbance``
    * - 29
      - The ECO's 40 ps flat allowance on output budgets covers release 1.0's offset between the mean over all registers
        and the top's own, which grows with the top's lag behind the engines. On the trial layouts it is estimated at
        42 ps.
      - medium
-     - Open: measured again on the new base before the ECO runs on it.
-     - ``make check-own-eco``
+     - Measured on the new base in the clean run: with 40 ps flat timing read ``result_valid`` at -3.8 ps, 55.4 ps worse
+       than the ECO's session, and failed. The allowance is now 60 ps, and flat timing of the rebuilt ECO reads
+       setup +18.2 ps.
+     - ``make check-own-eco``, run C3
    * - 30
      - The first draft of the plan misstated the trial top's misses (hold at FF "5 to 20 ps") and left out its setup
        misses.

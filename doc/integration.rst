@@ -65,7 +65,7 @@ edges and on M5 on the north and south edges. The routing stays on M1 to M7, and
      - same
    * - ``result_*``
      - north edge, M5, x 951.372 to 971.916 um
-     - east edge, M4, y 197.004 to 252.588 um at 0.288 um
+     - east edge, M4, y 207.948 to 254.268 um at 0.240 um
    * - ``ring_in_*``, ``ring_out_*``
      - south edge, M5, x 80.460 to 90.252 um
      - same
@@ -103,9 +103,9 @@ outside the block.
 
 The block's own timing counts these budgets from the mean arrival at the top's registers. Counted instead from the
 mean over every register of the block, engines included, with no credit for clock paths that the launching and
-capturing registers share, as the flat timing check does, every port meets its budget with at least 6.0 ps to spare
-in the base revision (run C2) and 2.4 ps in the ECO revision (run X3). The ECO reached that for its output ports
-by repairing them with their budgets 40 ps tighter.
+capturing registers share, as the flat timing check does, every port meets its budget with at least 18.6 ps to spare
+in the base revision (run C3) and 18.2 ps in the ECO revision (run C3). The ECO reached that for its
+output ports by repairing them with their budgets 60 ps tighter.
 
 Every input is timed with a ``BUFx4`` driver and every output with a 5 fF load.
 
@@ -115,7 +115,7 @@ Clocks and resets
 ``clk`` (714 ps) clocks every engine and the top's registers. ``ring_clk`` (20 ns, asynchronous) clocks the register
 ring node in the west hub. Both trees are built inside the block from the south-edge pins. Measured on the routed
 base revision at SS with the 5% derates (flat timing check over both levels on the sign-off command's parasitics,
-run C2; the ECO revision reads the same insertion delay and 110.5 ps of skew):
+run C3; the ECO revision reads the same insertion delay and skew):
 
 .. list-table::
    :header-rows: 1
@@ -124,10 +124,10 @@ run C2; the ECO revision reads the same insertion delay and 110.5 ps of skew):
      - value
      - limit
    * - insertion delay of ``clk``, every sink
-     - 352.5 to 463.0 ps
+     - 381.9 to 487.8 ps
      - 650 ps
    * - skew of ``clk``, every flip-flop and memory clock pin
-     - 110.4 ps (96.3 ps over the flip-flops alone)
+     - 105.9 ps (103.4 ps over the flip-flops alone)
      - 120 ps
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through two-flop synchronizers
@@ -156,24 +156,22 @@ feeds each bump at its rail's M9 straps under the 16 um pad.
      - base revision
      - limit
    * - power on the bench workload, typical corner
-     - 627.6 mW, of which 600.1 mW in the engines (75.0 mW each) (run C2)
+     - 619.7 mW, of which 592.9 mW in the engines (74.1 mW each) (run C3)
      -
    * - static drop in ``me_engine``
-     - 0.30% (runs E5, C2)
+     - 0.34% (run C3)
      - 0.6%
    * - static drop in ``me_top``, VDD / VSS
-     - 1.43% / 1.50% (runs T10, C2)
+     - 1.41% / 1.48% (run C3)
      - 1.9%
 
-The levels' drops add, so the block's worst drop is under 1.8% of the supply against the 2.5% that the chip
+The levels' drops add, so the block's worst drop is under 1.83% of the supply against the 2.5% that the chip
 plans for it. The memory power in these figures comes from the memories' typical view and is an estimate.
 
 Differences between the revisions
 ---------------------------------
 
 The ECO revision differs from the base in the result pins (edge, layer and order above), in the port buffers of
-those pins, which moved next to them, and in 613 of the top's cells, 0.90% of its 68,107 instances against a limit of
-4% (run X3): 24 hold buffers added, 405 cells resized, 104 of them flops that changed size or threshold voltage, and
-224 cells moved, 40 of them also resized. No flop was added and no clock cell changed, the engines are the same
-layouts, and the two netlists are proved equivalent. Every latency is unchanged. The ECO's own sign-off
+those pins, which moved next to them, and in 307 of the top's cells, 0.59% of its 52,236 instances against a limit of 4% (run C3): 113 cells resized, 14 of them flops that changed size or threshold voltage, and 196 cells moved, 2 of them also resized. No flop was added and no clock cell changed, the engines
+are the same layouts, and the two netlists are proved equivalent. The ECO's own sign-off
 configuration, limits and figures are in ``signoff/me_top_eco.toml`` and the run table.

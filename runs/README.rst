@@ -329,3 +329,13 @@ first column.
      - 0
      - 52,236
      - 306 cells disturbed (110 resized, 196 moved), limit 2,089
+   * - C3 (``c3_release_1_1_signoff.rst``)
+     - every level, both revisions
+     - ``make signoff`` of release 1.1 from a clean checkout, the ECO rebuilt for flat timing, release runs
+     - +14.1 engine, +3.6 top, +5.1 ECO (sign-off)
+     - 0
+     - +9.7, +2.0, +1.7 (FF, sign-off)
+     - 0
+     - 0
+     - 45,548 and 52,236
+     - block 416,620 cells, 619.66 mW; flat skew 105.9 ps

@@ -92,3 +92,27 @@ repairs its output budgets once with an allowance for that difference, 40 ps sin
 base, whose top registers stand later against the engines' (8.2 ps after their middle at SS), the difference is
 55.4 ps. The allowance is now 60 ps (commit ``12f280f``). The base's flat timing, the ECO's sign-off and every other
 own check passed as above.
+
+The clone was then moved to commit ``12f280f`` on the same build. ``make eco-top`` rebuilt the ECO revision alone,
+since only its script changed (the engine's and the base's stages found their inputs unchanged), and its
+allowance round took ``result_valid`` from -35.5 ps against the tightened budget to a met one by resizing four
+cells. ``make signoff-eco SIGNOFF_FLAGS=--record`` then recorded the ECO's sign-off again (30 minutes), and its own
+checks ran on that run's parasitics:
+
+.. code-block:: text
+
+   SIGNOFF PASS me_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   me_top_eco  slack: setup_slack_ns=0.005133 hold_slack_ns=0.001705
+               frozen: 3 of 3 passed; goals: 6 of 6 passed (cells_added 0, cells_resized 113, cells_moved 196,
+               cells_disturbed 309, at most 2,089)
+
+   ECO: flat: setup WNS 18.2 ps, hold WNS 6.6 ps
+   ECO: flat: all 94035 flops on clk: insertion delay 381.9 to 487.8 ps, skew 105.9 ps             FLAT PASS
+   ECO: scan SCAN PASS; slvt: block: 54754 of 416620 cells SLVT, 13.14% SLVT PASS; ir sum 1.823% IR PASS
+   ECO: eco_disturbance: cells added 0, resized 113, moved 196: 307 cells, 0.59% of 52,236
+   ECO: eco_disturbance: flops added 0, flops resized 14; clock cells 433 in the base trees, changed 0
+                                                                                                    ECO_DISTURBANCE PASS
+   ECO: eqcheck Verdict: EQUIVALENT (exit 0), register by register, engines compared at their pins
+
+The ECO's final report reads +2.95 ps setup and +0.66 ps hold, sign-off +5.1 and +1.7 ps. The ``runs/signoff.csv``
+of this release holds the engine's and the base's figures from the clean run and the ECO's from this one.

@@ -4,52 +4,52 @@ me_engine,bench_measure_from_ns,1159.2
 me_engine,bench_measure_to_ns,1958.9
 me_engine,bench_row_change_cycles,482
 me_engine,bench_scores_per_32_cycles,96
-me_engine,cell_area_um2,8382.09
+me_engine,cell_area_um2,7746.72
 me_engine,core_area_um2,21070.1
 me_engine,die_area_um2,21403.9
 me_engine,excepted_endpoints,0
 me_engine,exceptions,4
-me_engine,hold_slack_ns,0.010334
+me_engine,hold_slack_ns,0.009705
 me_engine,period_ns,0.714
-me_engine,power_mw,75.0074
-me_engine,setup_slack_ns,0.026226
+me_engine,power_mw,74.1145
+me_engine,setup_slack_ns,0.014087
 me_engine,synth_cells,38664
 me_engine,timed_endpoints,44698
-me_engine,wire_length_um,362530
+me_engine,wire_length_um,351761
 me_top,bench_cycles,4132
 me_top,bench_measure_from_ns,1159.2
 me_top,bench_measure_to_ns,1958.9
 me_top,bench_row_change_cycles,482
 me_top,bench_scores_per_32_cycles,96
-me_top,cell_area_um2,8134.24
+me_top,cell_area_um2,7128.38
 me_top,core_area_um2,264268
 me_top,die_area_um2,269859
 me_top,excepted_endpoints,484
 me_top,exceptions,14
-me_top,hold_slack_ns,0.001195
+me_top,hold_slack_ns,0.001961
 me_top,max_delays_ns,30.714
 me_top,period_ns,0.714
-me_top,power_mw,627.632
-me_top,setup_slack_ns,0.007869
-me_top,synth_cells,30138
+me_top,power_mw,619.657
+me_top,setup_slack_ns,0.003634
+me_top,synth_cells,29476
 me_top,timed_endpoints,39828
-me_top,wire_length_um,978441
+me_top,wire_length_um,979231
 me_top_eco,bench_cycles,4132
 me_top_eco,bench_measure_from_ns,1159.2
 me_top_eco,bench_measure_to_ns,1958.9
 me_top_eco,bench_row_change_cycles,482
 me_top_eco,bench_scores_per_32_cycles,96
-me_top_eco,cell_area_um2,8141.37
-me_top_eco,cells_disturbed,653
+me_top_eco,cell_area_um2,7128.22
+me_top_eco,cells_disturbed,309
 me_top_eco,core_area_um2,264268
 me_top_eco,die_area_um2,269859
 me_top_eco,excepted_endpoints,484
 me_top_eco,exceptions,14
-me_top_eco,hold_slack_ns,0.001769
+me_top_eco,hold_slack_ns,0.001705
 me_top_eco,max_delays_ns,30.714
 me_top_eco,period_ns,0.714
-me_top_eco,power_mw,627.686
-me_top_eco,setup_slack_ns,0.007368
-me_top_eco,synth_cells,30138
+me_top_eco,power_mw,619.659
+me_top_eco,setup_slack_ns,0.005133
+me_top_eco,synth_cells,29476
 me_top_eco,timed_endpoints,39828
-me_top_eco,wire_length_um,985398
+me_top_eco,wire_length_um,985755

@@ -9,72 +9,102 @@ broadcasts the fill, dispatches batches by credit, merges the returns and holds 
 
 ![me_top routed, engines in two rows around the spine](doc/images/me_top_layout.png)
 
-`me_top` routed (run T12, the base revision of release 1.0), drawn by `make doc-images`, which also draws
-`doc/images/me_engine_layout.png` (E5) and `doc/images/me_top_eco_layout.png` (the ECO revision of C2).
-`doc/images/me_top_ir_vss.png` is the VSS drop map of run T10 at M7, drawn by `scripts/ir_map.tcl`; the grid and
-the drops are the same in T12 and C2.
+`me_top` routed (run T15, the base revision of release 1.1, rebuilt in C3), drawn by `make doc-images`, which also
+draws `doc/images/me_engine_layout.png` (E7) and `doc/images/me_top_eco_layout.png` (the ECO revision of X4).
+`doc/images/me_top_ir_vss.png` is the VSS drop map of run T10 at M7, drawn by `scripts/ir_map.tcl`; the grid is the
+same in release 1.1, whose top drops 1.48% at most (C3).
 
 ## State
 
-Release 1.0 is built from the design and flow of commit `2592964`, on which run C2 ran `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout. The same checkout, moved to commit `e8e9725` (the IR-split check's
-fix, below) on the same build, then ran `--release` for each configuration and `make handoff` (run C2). The commits
-after `2592964` change no input of any layout or sign-off configuration: they fix the IR-split check, which matched
-a report to its level by the design's top module and so failed on the ECO revision, add the resized flops to the
-disturbance check's report, and add records, figures, pictures, documents and a pending row of the project's own CI
-slack check. The RTL is frozen (see the specification, section RTL freeze).
+Release 1.1 is built from the design and flow of commit `12f280f`. Run C3 ran `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit `085a92a`: every level of both revisions passed the sign-off command and every own
+check passed but the ECO revision's flat timing (-3.8 ps on `result_valid`). Commit `12f280f` measures the ECO's
+allowance for flat timing again; the same checkout, moved to it, rebuilt the ECO revision alone (the engine and the
+base are unchanged), recorded its sign-off again, and ran `--release` for each configuration and `make handoff`
+(run C3). The commits after it change no input of any layout or sign-off configuration. The RTL is frozen (see the
+specification, section RTL freeze).
 
-- `me_engine` is signed off: `SIGNOFF PASS` in C2, and with `--release` (C2).
-- `me_top`, the base revision, is signed off: `SIGNOFF PASS` in C2, and with `--release` (C2).
-- `me_top_eco`, the ECO revision, is signed off: `SIGNOFF PASS` in X3 (its layout of C2 passed `--release` too), with
-  its frozen table against the base's routed layout and its disturbance goals.
+- `me_engine` is signed off: `SIGNOFF PASS` in C3, and with `--release` (C3).
+- `me_top`, the base revision, is signed off: `SIGNOFF PASS` in C3, and with `--release` (C3).
+- `me_top_eco`, the ECO revision, is signed off: `SIGNOFF PASS` in C3, with its frozen table against the base's
+  routed layout and its disturbance goals, and with `--release` (C3).
 
-The project's own checks pass for both revisions (C2): four-state reset, scan shift, SLVT share, IR-drop split, flat
-timing across the hierarchy, and the ECO's disturbance and equivalence.
+The project's own checks pass for both revisions (C3): four-state reset, scan shift, SLVT share, IR-drop split, flat
+timing across the hierarchy, and the ECO's disturbance and equivalence. `signoff/pending` is empty.
 
-Since release 1.0 the top's and the ECO's final stages extract their parasitics as sign-off does (record T13), so
-the layout flow's own reading of the routed top, which the CI check reads, is sign-off's: +8.3 ps setup at SS and
-+0.6 ps hold at FF on the unchanged base layout, and `signoff/pending` is empty. The ECO reads the base through that
-extraction, so its layout changed, and it was signed off again (record X3).
+Release 1.0 is commit `2592964` (run C2): checking it out and running `make signoff` rebuilds it. For the comparison
+below its layouts were rebuilt on this machine from commit `0f92869`, which holds the same layout inputs, with the
+same cell counts (481,587) and final reports as C2.
 
-Release 1.1, the recovery of repair cells and power, is planned in the specification (section Cell and power
-recovery) and has not landed: no trial top on the recovered engine has closed, so the flow of release 1.0 stays in
-place and its layouts are the signed-off ones. The best trial (records E7 and T14, flow kept as
-`tools/trials/recovery.patch`) would place 416,541 cells in the block (eight engines of 45,548 and a top of 52,157)
-against the target of 420,000 and release 1.0's 481,587, at about 619.5 mW against 620 mW and release 1.0's
-627.6 mW (measured on a trial top with 564 fewer cells); the engine alone passes sign-off's slack, clock and power
-checks (+14.1 ps setup, +9.7 ps hold, 74.12 mW). The top misses hold by 0.4 ps on two predictor inputs (setup
-+3.0 ps at SS, flow's final report): sign-off's extraction reads its routed clock tree later in the east than in
-the west, which the layout tool's own extraction does not see, and the balance on sign-off's extraction after fill
-has not quite closed the predictor inputs' window. The placed-cell and power goals are not yet in the sign-off configurations, since the layouts
-of release 1.0 would fail them.
+Release 1.1 recovers repair cells and power at their causes (specification, section Cell and power recovery):
+repairs aim at table timing with no cures for switching neighbours, the engine's clock clusters are wider and its
+hold repair may use the platform's hold cells, memories hang on tree nets within a window, the top is aimed 5 ps
+after the engine registers in place of 15 ps, and the top's and the ECO's last repairs run on sign-off's
+extraction after fill, where the top's routed leaves are also evened out and each constant load gets a tie cell of
+its own. Flow and sign-off now agree within 2.2 ps at each level's worst setup and hold ends. Known weaknesses that
+stay open are listed in the design review (cases 34 to 44): among them, the top still holds 11,545 hold buffers
+(8,964 behind engine outputs, whose cause is not known), the top's leaf balance is made once and not timed again,
+the ECO resizes 14 registers and repairs hold at a margin just under 0, and the block's power is 0.34 mW under its
+target.
 
 The figures below name their runs; each run has its record in `runs/`.
 
 ## Targets and measured results
 
+Release 1.1 (run C3 unless named):
+
 | target (specification) | limit | base revision | ECO revision | state |
 |---|---|---|---|---|
-| core clock at SS, engine | 714 ps | sign-off setup +26.2 ps (SS), hold +10.3 ps (FF), every check passed (C2, E5) | same engine | signed off |
-| core clock at SS, top, routed | 714 ps, hold at FF | sign-off setup +7.9 ps (SS), hold +1.2 ps (FF) (C2) | sign-off setup +7.4 ps, hold +1.8 ps (X3) | met |
-| fill input budget | 45% base, 52% ECO | met at sign-off (C2) | met at sign-off and in flat timing (X3) | met |
-| result budget and edge | 45% north base, 50% east ECO | met (C2) | east edge, M4, met at sign-off and in flat timing (X3) | met |
-| throughput | 96 candidates in 32 cycles | 96.00, and the workload run fails below 99% of it (C2) | same RTL | met |
+| core clock at SS, engine | 714 ps, hold at FF | sign-off setup +14.1 ps (SS), hold +9.7 ps (FF) | same engine | met |
+| core clock at SS, top, routed | 714 ps, hold at FF | sign-off setup +3.6 ps (SS), hold +2.0 ps (FF) | sign-off setup +5.1 ps (SS), hold +1.7 ps (FF) | met |
+| fill input budget | 45% base, 52% ECO | met at sign-off | met at sign-off and in flat timing | met |
+| result budget and edge | 45% north base, 50% east ECO | met | east edge, M4, met at sign-off and in flat timing | met |
+| throughput | 96 candidates in 32 cycles | 96.00, and the workload run fails below 99% of it | same RTL | met |
 | last window read to `result_valid` | 14 cycles | 8 in the engine plus at most 6 at the top, held by assertions in every bench run | unchanged | met |
-| clock insertion delay across the hierarchy | 650 ps | 352.5 to 463.0 ps at SS with derates (C2, flat script on sign-off's parasitics) | 352.5 to 463.0 ps (X3) | met |
-| clock skew across the hierarchy, every sink | 120 ps | 110.4 ps over all sinks, memories included; 96.3 ps over the flip-flops alone (C2, flat script) | 110.5 ps (X3) | met |
-| flat setup and hold across the hierarchy | no negative slack | setup +6.0 ps, hold +18.9 ps (C2) | setup +2.4 ps, hold +20.6 ps (X3) | met |
-| static IR drop | 0.6% engine, 1.9% top | engine 0.30%; top 1.43% VDD, 1.50% VSS; sum 1.80% (C2) | the base's grid: top 1.50% at most; sum 1.80% (X3) | met |
-| SLVT share | 28% of cells | 23.73% of 481,587 cells (C2) | 23.74% of 481,611 cells (X3) | met |
-| ECO disturbance | 4% of the top's instances, no new flop, no changed clock cell | | 24 added, 405 resized (104 of them flops, in size or threshold voltage), 224 moved: 613 cells, 0.90% of 68,107 (sign-off's count, which takes a cell that is resized and moved twice: 653); no flop added; 0 of 432 clock cells changed (X3) | met |
-| ECO equivalence | the ECO netlist equals the base's | | proved register by register, engines compared at their pins (X3) | met |
+| clock insertion delay across the hierarchy | 650 ps | 381.9 to 487.8 ps at SS with derates (flat script on sign-off's parasitics) | 381.9 to 487.8 ps | met |
+| clock skew across the hierarchy, every sink | 120 ps | 105.9 ps over all sinks, memories included; 103.4 ps over the flip-flops alone | 105.9 ps | met |
+| flat setup and hold across the hierarchy | no negative slack | setup +18.6 ps, hold +7.3 ps | setup +18.2 ps, hold +6.6 ps | met |
+| static IR drop | 0.6% engine, 1.9% top | engine 0.34%, top 1.48%, sum 1.82% | the base's grid: top 1.48%, sum 1.82% | met |
+| SLVT share | 28% of cells | 13.14% of 416,620 cells | 13.14% of 416,620 cells | met |
+| placed cells of the block (release 1.1) | 420,000 | 416,620: 8 x 45,548 + 52,236 (goals 45,600 and 55,200 at sign-off) | 416,620 | met |
+| power, typical corner, bench workload (release 1.1) | 620 mW | 619.66 mW, 592.92 mW of it in the engines; memory power from typical views, an estimate | 619.66 mW | met |
+| ECO disturbance | 4% of the top's instances (2,089 of 52,236), no new flop, no changed clock cell | | 113 resized (14 of them flops, in size or threshold voltage), 196 moved, none added: 307 cells, 0.59% of 52,236 (sign-off's count, which takes a cell that is resized and moved twice: 309); no flop added; 0 of 433 clock cells changed | met |
+| ECO equivalence | the ECO netlist equals the base's | | proved register by register, engines compared at their pins | met |
 | engine outline | 2:1 at 62% starting utilization, die at most 21,404 um2 | die 206.442 x 103.680 um, 21,404 um2 | same | met |
 | top outline | 4:1, channels at most 12 um, die at most 269,860 um2 | die 1038.960 x 259.740 um, 269,860 um2, channels 10.422 um | same | met |
-| scan | under 1,000 flops an engine chain, 4,000 a top chain | 12 engine chains of at most 893, 33 top chains of at most 2,937, every chain shifted; the 8 reset synchronizer flops have no scan twin (C2) | same (C2) | met |
-| testbench, coverage | all runs pass | 10 of 10 runs; lines 99.7%, branches 99.2% at the top (C2) | same RTL | met |
+| scan | under 1,000 flops an engine chain, 4,000 a top chain | 12 engine chains of at most 893, 33 top chains of at most 2,937, every chain shifted; the 8 reset synchronizer flops have no scan twin | same | met |
+| testbench, coverage | all runs pass | 10 of 10 runs; lines 99.7%, branches 99.2% at the top | same RTL | met |
 | mutants | sign-off's bars | top 96.7% (control 85.0%), engine 96.7% (90.0%); the survivors and the arguments for them are in record B3 | same RTL | met |
-| power, typical corner, bench workload | | 627.6 mW, 600.1 mW of it in the engines; memory power from typical views, an estimate (C2) | 627.7 mW (X3) | |
-| cells | ceilings of 70,000 (engine) and 60,000 (top) synthesized, at 1.5 times | 38,664 per engine and 30,138 at the top synthesized; 51,685 and 68,107 placed (C2) | 68,131 placed (X3) | met |
+| synthesized cells | ceilings of 70,000 (engine) and 60,000 (top), at 1.5 times | 38,664 per engine and 29,476 at the top | same | met |
+
+Release 1.1 against release 1.0 (base revisions; release 1.0 from C2 and its rebuilt layouts, release 1.1 from C3;
+cells by `make cell-classes`, power by sign-off's power check):
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| placed cells, block | 481,587 | 416,620 |
+| placed cells, engine / top | 51,685 / 68,107 | 45,548 / 52,236 |
+| setup repair cells, engine / top | 5,175 / 16,239 | 3,395 / 8,957 |
+| electrical repair cells, engine / top | 155 / 14,150 | 16 / 1,646 |
+| clock tree cells, engine / top | 706 / 430 | 679 / 382 |
+| hold buffers, engine / top | 7,191 / 9,385 | 2,723 / 11,545 |
+| engine hold buffers: from inputs, into memories, scan links, behind clock gates, other | 392, 3,113, 3,198, 462, 26 | 166, 812, 1,741, 4, 0 |
+| top hold buffers: from inputs, from engine outputs, into engines, scan links, other | 2,381, 6,782, 6, 212, 4 | 2,378, 8,964, 1, 195, 7 |
+| power of the block | 627.6 mW | 619.7 mW |
+| engine power: clock, sequential, combinational, macros, leakage | 75.01 mW: 4.13, 6.92, 7.13, 56.83, 1.31 | 74.12 mW: 4.32, 7.07, 5.89, 56.83, 1.23 |
+| top's own cells: clock, sequential, combinational, leakage | 27.57 mW: 7.29, 14.07, 6.21, 0.16 | 26.74 mW: 6.95, 14.70, 5.09, 0.17 |
+| sign-off setup / hold, engine | +26.2 / +10.3 ps | +14.1 / +9.7 ps |
+| sign-off setup / hold, top | +7.9 / +1.2 ps | +3.6 / +2.0 ps |
+| flat setup / hold | +6.0 / +18.9 ps | +18.6 / +7.3 ps |
+| flat skew, every sink; insertion | 110.4 ps; 352.5 to 463.0 ps | 105.9 ps; 381.9 to 487.8 ps |
+| SLVT share, block (engine / top) | 23.73% (24.53% / 18.86%) | 13.14% (12.10% / 20.38%) |
+| static drop, engine / top | 0.30% / 1.50% | 0.34% / 1.48% |
+
+The setup slack that the engine gave back (from +26.2 to +14.1 ps) is what its recovered hold buffers and repair cells
+had added. The top's hold buffers behind engine outputs rose, and their cause is open (design review, case 38). The
+top's SLVT share rose too, from the threshold swaps of its last setup repair (4,465 cells, run T15); its leakage is
+0.17 mW against 0.16 mW. No cell was moved off SLVT by slack in this release beyond what the table aim gave the
+engine (24.53% to 12.10%, leakage 1.31 to 1.23 mW).
 
 ## Documents
 
@@ -101,6 +131,7 @@ README's pictures, and the sign-off command `signoff`, which judges every level 
 | `make check-own`, `make check-own-eco`, `make check-own-bad` | the project's own scripts (four-state reset check, scan shift, SLVT share, IR-drop split, flat timing), on the base and on the ECO revision, and each of them on a bad input, where it must fail |
 | `make handoff` | the hand-off views of both levels and of the ECO revision: GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC |
 | `make eco-top` | the ECO revision: the scripted stage in `eco/` on the base's routed top, its stream and its timing in each mode |
+| `make cell-classes` | placed cells of both levels by class and hold buffers by the path that they repair, from the routed DEFs, and the block's total |
 
 `.ci/run` installs what the project uses and runs `make test`.
 

@@ -116,3 +116,29 @@ checks ran on that run's parasitics:
 
 The ECO's final report reads +2.95 ps setup and +0.66 ps hold, sign-off +5.1 and +1.7 ps. The ``runs/signoff.csv``
 of this release holds the engine's and the base's figures from the clean run and the ECO's from this one.
+
+Release runs
+------------
+
+In the clone, on commit ``12f280f``, each configuration then ran alone with ``--release`` and its own ``--out``, the
+record check comparing its figures with ``runs/signoff.csv`` as recorded above:
+
+.. code-block:: text
+
+   SIGNOFF PASS me_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+                (record 19 of 19 items passed; about 15 minutes)
+   SIGNOFF PASS me_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+                (record 20 of 20 items passed; about 33 minutes)
+   SIGNOFF PASS me_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+                (frozen 3 of 3, goals 6 of 6, record 21 of 21 items passed; about 27 minutes)
+
+``make handoff`` then built the hand-off views of the engine, the base and the ECO revision in the clone (exit 0).
+No second clean run of commit ``12f280f`` ran: the ECO revision's record and release come from the same checkout
+moved to that commit, on which make rebuilt only the ECO's stages.
+
+CI
+--
+
+``.ci/run`` ran on clean clones of commits ``9328bb9`` and ``a0525be`` with an empty ``HOME`` and a bare environment
+(``env -i``): exit 0 in 43.5 and 41.2 minutes. Its slack check reads the flow's own report of the routed top,
+``setup ss 2.26``, ``hold ff 1.48``. The later commits change documents and records only.

@@ -777,6 +777,144 @@ Power at the typical corner on the bench workload, by sign-off's power check: th
 1.0), the top's own cells 26.74 mW (27.57), so the block reads 8 x 74.12 + 26.74 = 619.7 mW against the target of
 620 mW (627.6 in release 1.0). Macros take 56.83 mW of each engine's power, and no RTL change for power was made.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a change of function after tapeout can be made in the metal and
+via layers alone. A cluster stands beside the registers of a unit that a late fix would most likely touch. It is
+placed by a query on the registers of that unit after global placement (``flow/common/spares.tcl``): the unit's
+registers are split into equal strips along its longer side, and each strip's median point takes one cluster. The
+detailed placer then legalizes the cluster's cells into the free sites around that point.
+
+.. list-table:: Clusters
+   :header-rows: 1
+
+   * - level
+     - unit (registers)
+     - clusters
+     - clock
+   * - ``me_engine``
+     - cost and best-candidate tracking (``u_cost_track``)
+     - 4
+     - ``clk``
+   * - ``me_engine``
+     - candidate sequencer (``u_cand_seq``)
+     - 2
+     - ``clk``
+   * - ``me_engine``
+     - window alignment (``u_window_align``)
+     - 2
+     - ``clk``
+   * - ``me_top``
+     - dispatcher (``u_dispatch``)
+     - 1
+     - ``clk``
+   * - ``me_top``
+     - result merge (``u_merge``)
+     - 2
+     - ``clk``
+   * - ``me_top``
+     - fill broadcast (``u_fill_bcast``)
+     - 3
+     - ``clk``
+   * - ``me_top``
+     - spine pipeline (``broadcast_column`` and ``batch_column``)
+     - 2
+     - ``clk``
+   * - ``me_top``
+     - ring node (``u_ring_ctrl``)
+     - 1
+     - ``ring_clk``
+
+Mix
+~~~
+
+The mix follows the routed netlists of release 1.1. Of the engine's 38,188 synthesized cells, inverters are 23%,
+AND-OR and OR-AND complex gates 24%, full adders and majority gates 10%, XOR and XNOR gates 7%, and NAND, NOR, AOI and
+OAI gates together 5%; the top's own logic is mostly buffers, inverters and AND-OR gates around its pipeline registers.
+A late fix is mostly an inversion, a gated or merged condition, a mux select, a compare bit or a pipeline register,
+with hold cells for a new short path. The complex gates of the netlist are rebuilt from AOI and OAI gates and
+inverters, and the kit has no 2:1 mux, so an AO22 with an inverter on its select stands in. Every spare is a regular
+threshold cell (RVT), which leaks least, at the smallest size that the flow's repair uses.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - ``INVx1``
+     - 7
+     - inversions, select of a mux
+   * - ``BUFx2``, ``HB1xp67``
+     - 4, 4
+     - a new long wire, hold on a new short path (``HB1xp67`` is the hold cell of the engine's repair)
+   * - ``NAND2x1``, ``NOR2x1``
+     - 5, 5
+     - conditions
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 3 each
+     - the netlist's AND-OR gates, with an inverter
+   * - ``AO22x1``
+     - 2
+     - a 2:1 mux
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 3, 2
+     - compare and cost bits
+   * - ``SDFHx1``
+     - 6
+     - pipeline or state bits, behind the cluster's clock gate
+   * - ``ICGx1``
+     - 1
+     - the cluster's clock gate
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 2, 2
+     - constants for a fix
+   * - ``TIELOx1``
+     - 4
+     - tie-off of the cluster's inputs, at most 26 inputs each
+
+A cluster holds 59 cells. The engine's 8 clusters hold 472 cells, 1.04% of its 45,452 placed cells of the function,
+and the top's 9 hold 531, 1.0% of its own (run S1). The farthest register of the engine lies 98.3 um (Manhattan) from
+a cluster, in the SAD array, which no cluster serves; the farthest of the top lies XX um from one.
+
+Ties, clocking and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate, the data input of each spare flop and the clock gate's enable are tied low by the
+cluster's own tie cells, and every output is left open, so a spare switches nothing. The gates and tie cells are under
+``dont_touch`` from their insertion, which keeps repair from sizing, buffering or removing them, and keeps the top's
+last stage from giving their tie loads tie cells of their own. A metal fix clears it on the cells that it uses.
+
+The clock tree keeps the sinks that it was built with, so a spare flop must be clocked from the start. An idle flop on
+a free-running clock costs about 1.2 uW at the typical corner, which over the block's 438 spare flops (48 an engine,
+54 at the top) would come to about 0.5 mW, more than the whole power margin of release 1.1 (0.34 mW). Each cluster's six flops therefore hang on a clock gate of their own, whose enable is
+tied low and whose test enable is ``scan_en``. The clock gate is the only sink that the tree gains for a cluster, and
+in functional mode the flops see no edge. The flops join the scan chains by location like every other flop, with their
+data tied, so a spare flop that a fix uses is already on a chain; a fix that uses one moves the clock gate's enable
+from its tie cell to a tie-high (or to the fix's own enable) and changes no cell, place or sink of the tree.
+
+The spares added 48 flops to the engine's 12 chains (longest 897, limit 1,000) and 54 to the top's (longest XX, limit
+4,000), and the hold repair of shift mode put XX hold cells on their links (``spare_scan_link`` in ``make
+cell-classes``).
+
+Power budget
+~~~~~~~~~~~~
+
+The spares may cost at most 0.1 mW of the block's power at the typical corner on the workload, which is their share of
+the margin that the recovery below leaves. Their leakage is that of about 4,300 RVT cells (a few pW each at the typical
+corner), and their switching is that of 81 clock gate clock pins with the tree branches that reach them. Measured
+(run S1): XX.
+
+Equivalence and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL has no spare cells, so the equivalence check of each level takes as its reference the netlist written right
+after the spares are inserted (``3_spares.v``: the synthesized netlist with its flops swapped for scan flops and the
+spare cells), in which every register of the layout has its match. The rtl check compares the layout with the RTL,
+and the spare flops are its only unmatched points, which rest on its random runs. Sign-off's structure check needs no
+entry for the spares' open outputs and tied inputs.
+
 RTL freeze
 ----------
 
@@ -876,3 +1014,87 @@ the revised outputs 26 to 35 ps worse than the top's own reading (run X2), and o
 without copying registers, and then sets the budgets back.
 Release 1.0 also repaired the predictor inputs' hold there with a 7 ps allowance; on the recovered base that round
 took their setup to -18.9 ps and was removed (run X4).
+
+Metal revision
+--------------
+
+The metal revision changes the function of the engine after the base layers are fixed. A block that is predicted from
+the upsampled base layer codes no motion vector of its own, so the vector cost that the base candidate pays against
+the predictor's base vector ranks it wrongly against the window candidates. In the metal revision the base candidate's
+cost, for every shape, is its SAD alone, and predictor bits 47:32 are ignored (interface reference, section
+"Candidates and cost"). Window candidates, the tie rule and the rest of the interface are unchanged.
+
+The revision is made on the routed engine of the base with spare cells, wires and vias alone: no cell is added,
+removed, moved or resized, and the clock tree, the pins and their order, the outline and every wire on a net of the
+engine's pins stay as they are. The top cannot be repaired for it, so the engine's timing views must stay the base's.
+Both top revisions take the changed engine as it is.
+
+The edit
+~~~~~~~~
+
+Two netlist edits give the new function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - spare cells
+     - new timing paths
+     - registers left constant
+   * - rewire ``base_cost_q`` from ``head_base_sad_q`` past the vector cost
+     - an inverter for each of the 15 bits (every register drives QN alone) and most likely a hold cell each, about
+       150 cells of one cluster
+     - 15 register-to-register paths at FF and SS
+     - 13
+   * - read the base token's predicted vector as zero at the loads of its predictor fields
+     - tie-high cells only
+     - none
+     - none
+
+The second is taken. The predicted vector of the base token is the predictor's ``mv2_x`` and ``mv2_y`` fields, bits
+32 to 47 of each of the two slot registers of ``u_cand_seq.predictor_q``, 32 registers. Their QN outputs feed the
+token's vector offset in ``u_cost_track`` and, on the scan chains, the next flop's scan input. Every functional load
+(69 pins in the base of release 1.2) moves to a tie-high net, since a register that holds zero drives QN high; the
+loads on the scan path, the next flop's SI and the hold cells ahead of it, stay. The offset, the distance and the
+vector cost of the base token are then zero, and its cost is its SAD. The registers still load the predictor and keep
+their places on the chains, so no register is left constant and scan is unchanged. The RTL patch
+(``eco/metal/rtl.patch``) has the same form: the token's predicted vector is zero in ``cost_track``.
+
+The tie-high cells are the spare ones of the four cost clusters, each load taking the nearest that has fewer than 12
+loads; the edit used 6 of them (run M1).
+
+The stage
+~~~~~~~~~
+
+``make metal-engine`` applies the patches of ``eco/metal`` (RTL, reference model and bench) to a copy of the sources,
+and runs ``eco/metal/eco.tcl`` on the base's routed engine: the edit, then incremental global routing and detailed
+routing of the nets whose pins changed. Every other net is held under ``dont_touch`` while the router runs, since the
+router otherwise moves sound wires to make way. The layout is extracted and its views are written each corner in a
+session of its own, as the base's. ``make check-metal`` compares the two layouts and views: cells, nets rewired,
+layers touched, spare cells used, the wires of the nets on the engine's pins, and every timing table of the views at
+the base's table points at SS, TT and FF (within 0.5 ps).
+
+Proof
+~~~~~
+
+A resynthesis of the patched RTL would drop the 32 predictor registers that nothing reads any more, and an unmatched
+register is an undecided point of the equivalence check. The revision's reference netlist is therefore the base's
+reference netlist with the same edit (``eco/metal/synth.tcl``), in which every register of the layout has its match,
+and the equivalence check against it is strict. The rtl check compares the layout with the patched RTL, the patched
+bench runs on the RTL and on the layout's netlist, and the equivalence proof of the flow (``make equiv-metal``)
+compares the layout with the patched RTL.
+
+The patched bench adds the test ``base_vector``: macroblocks on spatial layers 1 and 2 with the base candidate and
+both windows enabled, non-zero base vectors and lambdas from 8 to 96, in which the two functions choose different
+winners in the 16x16 shape and in 8x8 shapes. The test counts those decisions and fails if either count is zero. On
+the unchanged RTL it fails (``result 0 ... does not match the model``), as do six of the ten existing tests, which see
+the base candidate's cost through the patched model.
+
+Sign-off
+~~~~~~~~
+
+Each sign-off configuration has the variant ``metal`` (``-D variant=metal``), whose design reads the patched sources.
+The engine's holds a frozen table against the base's routed engine (base layers, clock tree, ports, pins, pin order,
+outline) and goals of no cell added, removed, moved or resized. The top's and the pin revision's read the changed
+engine's views and stream, and hold a frozen table against their own revision's routed top, which the metal revision
+leaves as it is.

@@ -184,6 +184,10 @@ cell-classes: $(ENGINE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	@engines=$$(grep -o 'u_engine[0-9]* me_engine' $(TOP_DIR)/6_final.def | wc -l); \
 	engine=$$(awk '$$1 == "placed_logic" {print $$2}' $(BUILD)/cell_classes_engine.txt); \
 	top=$$(awk '$$1 == "placed_logic" {print $$2}' $(BUILD)/cell_classes_top.txt); \
-	[ -n "$$engine" ] && [ -n "$$top" ] && [ "$$engines" -gt 0 ] || { echo "cell-classes: a count is missing"; exit 1; }; \
-	echo "block: $$engines engines of $$engine placed cells and a top of $$top, $$((engines * engine + top)) in all" \
+	engine_spares=$$(awk '$$1 == "spare" {print $$2}' $(BUILD)/cell_classes_engine.txt); \
+	top_spares=$$(awk '$$1 == "spare" {print $$2}' $(BUILD)/cell_classes_top.txt); \
+	[ -n "$$engine" ] && [ -n "$$top" ] && [ -n "$$engine_spares" ] && [ -n "$$top_spares" ] && [ "$$engines" -gt 0 ] \
+	  || { echo "cell-classes: a count is missing"; exit 1; }; \
+	echo "block: $$engines engines of $$engine placed cells and a top of $$top, $$((engines * engine + top)) in all;" \
+	  "spare cells $$engine_spares an engine and $$top_spares at the top, $$((engines * engine_spares + top_spares)) in all" \
 	  | tee $(BUILD)/cell_classes_block.txt

@@ -20,6 +20,7 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
 proc cell_class {inst} {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
+    if {[string match spare_* $name]} { return spare }
     if {[[$inst getMaster] isBlock]} { return macro }
     if {[string match TAPCELL* $master]} { return tap }
     if {[string match FILLER* $master]} { return fill }
@@ -34,6 +35,10 @@ proc cell_class {inst} {
 }
 
 proc is_hold {inst} { regexp {^hold[0-9]} [$inst getName] }
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 proc is_register {inst} {
     set master [$inst getMaster]
     expr {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]}
@@ -183,6 +188,8 @@ proc chain_cause {sources ends} {
             lappend end_kinds macro_pin
         } elseif {[string match ICG* [[$load getMaster] getName]]} {
             lappend end_kinds gate_enable
+        } elseif {[is_register $load] && $pin in {SI SE} && [string match spare_* [$load getName]]} {
+            lappend end_kinds spare_scan_pin
         } elseif {[is_register $load] && $pin in {SI SE}} {
             lappend end_kinds scan_pin
         } elseif {[is_register $load]} {
@@ -195,6 +202,7 @@ proc chain_cause {sources ends} {
     if {[dict get $sources input_port]} { return from_input_port }
     if {[dict get $sources macro_pin]} { return from_macro_output }
     if {"macro_pin" in $end_kinds} { return to_macro_input }
+    if {"spare_scan_pin" in $end_kinds} { return spare_scan_link }
     if {"scan_pin" in $end_kinds} { return scan_link }
     if {"gate_enable" in $end_kinds} { return to_gate_enable }
     if {"register" in $end_kinds && [llength [dict get $sources registers]]} {
@@ -210,8 +218,8 @@ proc chain_cause {sources ends} {
     return other_logic
 }
 
-set order {synthesized port_buffer setup_repair electrical_repair hold_buffer clock_tree tie macro tap fill decap}
-set causes {from_input_port to_output_port from_macro_output to_macro_input scan_link to_gate_enable
+set order {synthesized port_buffer setup_repair electrical_repair hold_buffer clock_tree tie spare macro tap fill decap}
+set causes {from_input_port to_output_port from_macro_output to_macro_input spare_scan_link scan_link to_gate_enable
     behind_clock_gate register_to_register other_logic}
 foreach class $order { set count($class) 0 }
 foreach cause $causes { set chains($cause) 0; set buffers($cause) 0 }
@@ -232,7 +240,7 @@ foreach inst [$block getInsts] {
 
 set placed 0
 foreach class $order {
-    if {$class ni {tap fill decap macro}} { incr placed $count($class) }
+    if {$class ni {tap fill decap macro spare}} { incr placed $count($class) }
 }
 set counted 0
 foreach cause $causes { incr counted $buffers($cause) }
@@ -243,6 +251,7 @@ foreach class $order {
     puts [format "%-22s %8d" $class $count($class)]
 }
 puts [format "%-22s %8d" "placed logic" $placed]
+puts [format "%-22s %8d" "placed with spares" [expr {$placed + $count(spare)}]]
 puts "hold buffers by the path that they repair:"
 puts [format "  %-22s %8s %8s" cause chains buffers]
 foreach cause $causes {
@@ -252,10 +261,40 @@ if {$counted != $count(hold_buffer)} {
     puts stderr "cell_classes: $counted hold buffers sorted by cause, $count(hold_buffer) in the layout"
     exit 1
 }
+# the farthest register from a spare cluster, whose place is that of its clock gate
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_clock_gate [$inst getName]]} {
+        lappend clusters [inst_center $inst]
+    }
+}
+set reach 0
+set farthest ""
+if {[llength $clusters]} {
+    foreach inst [$block getInsts] {
+        if {![is_register $inst] || [string match spare_* [$inst getName]]} continue
+        lassign [inst_center $inst] x y
+        set nearest ""
+        foreach cluster $clusters {
+            lassign $cluster cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $reach} {
+            set reach $nearest
+            set farthest [$inst getName]
+        }
+    }
+}
+set reach_um [expr {double($reach) / [$block getDbUnitsPerMicron]}]
+puts [format "spare clusters %d, farthest register %.1f um from one (%s)" [llength $clusters] $reach_um $farthest]
+
 if {[info exists ::env(CLASS_OUT)] && $::env(CLASS_OUT) ne ""} {
     set out [open $::env(CLASS_OUT) w]
     foreach class $order { puts $out "$class $count($class)" }
     puts $out "placed_logic $placed"
+    puts $out "spare_clusters [llength $clusters]"
+    puts $out [format "spare_reach_um %.1f" $reach_um]
     foreach cause $causes { puts $out "hold_$cause $buffers($cause)" }
     close $out
 }

@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/report.tcl
 source flow/common/flavours.tcl
 source flow/engine/settings.tcl
@@ -7,6 +8,13 @@ read_stage $::env(OUT_DIR)/2_floorplan.odb $::env(SDC)
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# spare cells beside the units that a late fix would touch, ahead of the chains that take their flops
+insert_spares $spare_clusters $spare_mix $spare_flops $spare_flavour $spare_tie_fanout scan_en
+
+# The reference netlist of the equivalence check holds the spare cells too, since the RTL has none, so that every
+# register of the layout has its match.
+write_verilog $::env(OUT_DIR)/3_spares.v
 
 # scan chains by location
 scan_stitch [llength [get_ports scan_in*]] scan_in scan_out [expr {10 * $row_height}]

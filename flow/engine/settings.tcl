@@ -36,6 +36,20 @@ set m6_pitch 4.32
 # scan, with one chain for each scan input of the netlist
 set scan_chain_limit 1000
 
+# spare cells, about 1% of the placed cells (specification, section "Spare cells")
+set spare_clusters {
+    {cost u_cost_track.* 4 clk}
+    {sequencer u_cand_seq.* 2 clk}
+    {align u_window_align.* 2 clk}
+}
+set spare_mix {
+    INVx1 7 BUFx2 4 HB1xp67 4 NAND2x1 5 NOR2x1 5 AOI21x1 3 OAI21x1 3 AOI22x1 3 OAI22x1 3 AO22x1 2
+    XOR2x1 3 XNOR2x1 2 TIEHIx1 2 TIELOx1 2
+}
+set spare_flops 6
+set spare_flavour R
+set spare_tie_fanout 26
+
 # placement
 set place_density 0.70
 set fast_flavour_share 0.27

@@ -20,14 +20,15 @@ lassign [split $routing_layers -] lowest highest
 # The layout tool propagates the tie cells' constants and leaves their nets untimed, so the buffers that the design
 # repair put on them are never sized for slew; sign-off times those nets, and read 328.6 ps against the limit of
 # 320 ps at SS on the tie-high net's chain to the reset synchronizers (run T15). The buffers behind each tie cell are
-# therefore removed, and every load gets a tie cell of its own beside it, so that no constant net is long.
+# therefore removed, and every load gets a tie cell of its own beside it, so that no constant net is long. Spare
+# clusters keep their own short tie nets, which are held by dont_touch.
 proc tie_each_load {} {
     set block [ord::get_db_block]
     set buffers {}
     set tie_pins {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![string match TIE* [$master getName]]} continue
+        if {![string match TIE* [$master getName]] || [$inst isDoNotTouch]} continue
         foreach term [$inst getITerms] {
             if {![$term isOutputSignal]} continue
             set pin [$master getName]/[[$term getMTerm] getName]

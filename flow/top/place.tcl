@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/flavours.tcl
 source flow/top/settings.tcl
 source flow/top/congestion.tcl
@@ -14,6 +15,13 @@ source flow/top/scan.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 release_regions
 run_hook LONG_NETS
+
+# spare cells beside the units that a late fix would touch, ahead of the chains that take their flops
+insert_spares $spare_clusters $spare_mix $spare_flops $spare_flavour $spare_tie_fanout scan_en
+
+# The reference netlist of the equivalence check holds the spare cells too, since the RTL has none, so that every
+# register of the layout has its match.
+write_verilog $::env(OUT_DIR)/3_spares.v
 
 # scan segments by location
 top_scan_stitch $core_scan_chains $engine_chains_per_top_chain $engine_scan_chains $scan_band

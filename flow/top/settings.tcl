@@ -37,6 +37,22 @@ set engine_scan_chains 96
 set scan_band [expr {10 * $row_height}]
 set scan_chain_limit 4000
 
+# spare cells, about 1% of the placed cells (specification, section "Spare cells")
+set spare_clusters {
+    {dispatch u_dispatch.* 1 clk}
+    {merge u_merge.* 2 clk}
+    {broadcast u_fill_bcast.* 3 clk}
+    {spine b*_column* 2 clk}
+    {ring u_ring_ctrl.* 1 ring_clk}
+}
+set spare_mix {
+    INVx1 7 BUFx2 4 HB1xp67 4 NAND2x1 5 NOR2x1 5 AOI21x1 3 OAI21x1 3 AOI22x1 3 OAI22x1 3 AO22x1 2
+    XOR2x1 3 XNOR2x1 2 TIEHIx1 2 TIELOx1 2
+}
+set spare_flops 6
+set spare_flavour R
+set spare_tie_fanout 26
+
 # placement
 set port_column_width 12.0
 set corner_size 40.0

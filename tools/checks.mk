@@ -45,8 +45,9 @@ xstate_run = mkdir -p $(2) && \
     > $(2)/run.log 2>&1; status=$$?; grep -E '^(xstate|XSTATE)|^ERROR' $(2)/run.log | head -30; \
     [ $$status -eq 0 ] && grep -qx 'XSTATE PASS' $(2)/run.log; }
 
+XSTATE_RTL ?= rtl
 check-xstate:
-	@$(call xstate_run,rtl,$(CHECKS_WORK)/xstate)
+	@$(call xstate_run,$(XSTATE_RTL),$(CHECKS_WORK)/xstate)
 
 check-xstate-bad:
 	@$(CHECK_PYTHON) checks/bad_input.py remove-reset rtl $(CHECKS_WORK)/xstate_bad/rtl merge.sv "out_valid <= 1'b0;"
@@ -84,12 +85,14 @@ check-slvt-bad:
 	  --block $(CHECKS_WORK)/slvt_bad/me_engine.v --limit $(SLVT_LIMIT_PCT),$(CHECKS_WORK)/slvt_bad/check.log,SLVT share .* is over)
 
 # static drop of each level against its share, and their sum
+IR_ENGINE ?= me_engine
 IR_TOP ?= me_top
-ir_run = $(CHECK_PYTHON) checks/ir_split.py --level me_engine $(1) signoff/me_engine.limits.toml \
-  --level $(IR_TOP) $(2) signoff/$(IR_TOP).limits.toml --total $(IR_TOTAL_LIMIT_PCT)
+IR_TOP_LIMITS ?= $(IR_TOP)
+ir_run = $(CHECK_PYTHON) checks/ir_split.py --level $(IR_ENGINE) $(1) signoff/me_engine.limits.toml \
+  --level $(IR_TOP) $(2) signoff/$(IR_TOP_LIMITS).limits.toml --total $(IR_TOTAL_LIMIT_PCT)
 
 check-ir-split:
-	@$(call ir_run,$(BUILD)/signoff/me_engine/report.json,$(BUILD)/signoff/$(IR_TOP)/report.json)
+	@$(call ir_run,$(BUILD)/signoff/$(IR_ENGINE)/report.json,$(BUILD)/signoff/$(IR_TOP)/report.json)
 
 check-ir-split-bad:
 	@$(CHECK_PYTHON) checks/bad_input.py doctor-report me_engine $(BUILD)/signoff/me_engine/report.json \
@@ -158,7 +161,7 @@ check-own-eco:
 check-own-bad:
 	@status=0; \
 	for step in check-xstate-bad check-scan-engine-bad check-slvt-bad check-ir-split-bad check-flat-timing-bad \
-	  check-eco-disturbance-bad; do \
+	  check-eco-disturbance-bad check-metal-bad; do \
 	  $(MAKE) --no-print-directory $$step || { echo "check-own-bad: $$step failed"; status=1; }; \
 	done; \
 	exit $$status

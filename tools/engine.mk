@@ -38,7 +38,7 @@ $(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/final.hash
 	@$(engine_late_env) $(call pnr_run,flow/engine/final.tcl,$(ENGINE_DIR)/6_final.log)
 
 $(ENGINE_DIR)/2_floorplan.def: $(ENGINE_DIR)/2_floorplan.odb
-$(ENGINE_DIR)/3_place.def $(ENGINE_DIR)/3_place.v: $(ENGINE_DIR)/3_place.odb
+$(ENGINE_DIR)/3_place.def $(ENGINE_DIR)/3_place.v $(ENGINE_DIR)/3_spares.v: $(ENGINE_DIR)/3_place.odb
 $(ENGINE_DIR)/6_final.def $(ENGINE_DIR)/6_final.v $(ENGINE_DIR)/6_final.spef: $(ENGINE_DIR)/6_final.odb
 
 # views for the top, each corner in a session of its own from constraints without the port drivers

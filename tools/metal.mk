@@ -1,0 +1,173 @@
+# metal revision of the engine: the change of function in eco/metal, made on the base's routed engine with spare
+# cells, wires and vias alone; the RTL, reference model and bench are patched in a copy
+# This file is read ahead of top.mk and of the stamp macro, so its stamps use the top's stamp recipe.
+
+METAL := me_engine_metal
+METAL_DIR := $(BUILD)/$(METAL)
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCHES := eco/metal/rtl.patch eco/metal/model.patch eco/metal/bench.patch
+METAL_TESTS := base_vector
+METAL_VIEWS := $(METAL_DIR)/views
+
+# patched sources and the design descriptions that read them
+$(METAL_DIR)/src.hash: $(METAL_PATCHES) designs/me_engine.json design.json scripts/metal_design.py \
+  $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv)) FORCE
+	$(call top_stamp_recipe,$(METAL_TESTS))
+
+$(METAL_DIR)/me_engine.json $(METAL_DIR)/design.json &: $(METAL_DIR)/src.hash
+	@echo "patched sources of $(METAL)"
+	@rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	@cp -r rtl model tb $(METAL_SRC)/
+	@for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
+	@python3 scripts/metal_design.py designs/me_engine.json $(METAL_SRC) $(METAL_DIR)/me_engine.json $(METAL_TESTS)
+	@python3 scripts/metal_design.py design.json $(METAL_SRC) $(METAL_DIR)/design.json $(METAL_TESTS)
+
+# the reference netlist: the base's, with the same edit
+$(METAL_DIR)/1_synth.v: $(ENGINE_DIR)/3_spares.v eco/metal/synth.tcl eco/metal/edit.tcl $(ENGINE_SDC) flow/common/load.tcl
+	@mkdir -p $(@D)
+	@echo "reference netlist of $(METAL)"
+	@$(engine_pnr_env) OUT_DIR=$(METAL_DIR) NETLIST=$(ENGINE_DIR)/3_spares.v \
+	  $(call pnr_run,eco/metal/synth.tcl,$(METAL_DIR)/1_synth.log)
+
+# the change on the routed engine
+$(METAL_DIR)/eco.hash: $(ENGINE_DIR)/6_final.odb eco/metal/eco.tcl eco/metal/edit.tcl $(ENGINE_SDC) \
+  flow/engine/settings.tcl flow/engine/settings_route.tcl $(FLOW_COMMON) $(PNR_INPUTS) $(ENGINE_LATE_HOOKS) FORCE
+	$(call top_stamp_recipe,$(PNR_SETTINGS) $(notdir $(FF_LIBS)))
+
+$(METAL_DIR)/6_final.odb: $(METAL_DIR)/eco.hash
+	@echo "metal-only change of $(ENGINE)"
+	@$(engine_late_env) OUT_DIR=$(METAL_DIR) BASE_DIR=$(ENGINE_DIR) \
+	  $(call pnr_run,eco/metal/eco.tcl,$(METAL_DIR)/6_final.log)
+
+$(METAL_DIR)/6_final.def $(METAL_DIR)/6_final.v $(METAL_DIR)/6_final.spef: $(METAL_DIR)/6_final.odb
+
+$(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(METAL_DIR)/6_final.def $@.new $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" "$(CELL_GDS)" 'fakeram.*' > $(METAL_DIR)/6_final.gds.log 2>&1 \
+	  || { tail -20 $(METAL_DIR)/6_final.gds.log; exit 1; }
+	mv $@.new $@
+
+# views, each corner in a session of its own, as the base's
+metal_views_env = OUT_DIR=$(METAL_DIR) SDC=$(METAL_VIEWS)/me_engine.sdc CELL_LEFS='$(CELL_LEFS)' \
+  MACRO_LEFS='$(MACRO_LEFS)' DONT_USE='$(DONT_USE)' VIEW_STAGE=6_final
+
+$(METAL_VIEWS)/me_engine.lef $(METAL_VIEWS)/me_engine_ss.lib &: $(METAL_DIR)/6_final.odb flow/engine/views.tcl $(ENGINE_SDC)
+	@mkdir -p $(METAL_VIEWS)
+	@grep -v '^set_driving_cell' $(ENGINE_SDC) > $(METAL_VIEWS)/me_engine.sdc
+	@$(metal_views_env) LIBS='$(SS_LIBS) $(MACRO_LIBS)' VIEW_CORNER=ss VIEW_LEF=$(METAL_VIEWS)/me_engine.lef \
+	  $(call pnr_run,flow/engine/views.tcl,$(METAL_VIEWS)/views_ss.log)
+
+$(METAL_VIEWS)/me_engine_tt.lib: $(METAL_VIEWS)/me_engine_ss.lib
+	@$(metal_views_env) LIBS='$(TT_LIBS) $(MACRO_LIBS)' VIEW_CORNER=tt $(call pnr_run,flow/engine/views.tcl,$(METAL_VIEWS)/views_tt.log)
+
+$(METAL_VIEWS)/me_engine_ff.lib: $(METAL_VIEWS)/me_engine_ss.lib
+	@$(metal_views_env) LIBS='$(FF_LIBS) $(MACRO_LIBS)' VIEW_CORNER=ff $(call pnr_run,flow/engine/views.tcl,$(METAL_VIEWS)/views_ff.log)
+
+METAL_OUTPUTS := $(METAL_DIR)/me_engine.json $(METAL_DIR)/design.json $(METAL_DIR)/1_synth.v $(METAL_DIR)/6_final.gds \
+  $(METAL_VIEWS)/me_engine.lef $(METAL_VIEWS)/me_engine_ss.lib $(METAL_VIEWS)/me_engine_tt.lib $(METAL_VIEWS)/me_engine_ff.lib
+
+.PHONY: metal-engine check-metal check-metal-bad equiv-metal signoff-metal-engine handoff-metal
+metal-engine: $(METAL_OUTPUTS)
+
+# what the change touched: cells (none may differ), nets rewired, layers, spare cells used, boundary wires, and the
+# timing views against the base's at every corner
+check-metal: $(METAL_OUTPUTS) checks/metal_eco.py
+	python3 checks/metal_eco.py $(ENGINE_DIR)/6_final.def $(METAL_DIR)/6_final.def $(ENGINE_VIEWS) $(METAL_VIEWS) \
+	  | tee $(METAL_DIR)/metal_eco.rpt
+
+# the same on a copy of the changed layout with one spare cell moved by a site
+check-metal-bad: $(METAL_OUTPUTS)
+	@$(CHECK_PYTHON) checks/bad_input.py move-cell $(METAL_DIR)/6_final.def $(CHECKS_WORK)/metal_bad/6_final.def \
+	  spare_cost0_inv_0
+	@$(call expect_failure,python3 checks/metal_eco.py $(ENGINE_DIR)/6_final.def $(CHECKS_WORK)/metal_bad/6_final.def \
+	  $(ENGINE_VIEWS) $(METAL_VIEWS),$(CHECKS_WORK)/metal_bad/check.log,cells moved)
+
+# the changed engine against its reference netlist, and against the patched RTL
+equiv-metal: $(METAL_DIR)/6_final.odb $(METAL_DIR)/1_synth.v
+	@echo "equivalence of $(METAL_DIR)/6_final.v with the patched RTL"
+	@printf '%s\n' $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(ENGINE_RTL)) > $(METAL_DIR)/rtl_files.f
+	@SS_LIBS='$(SS_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) \
+	  tools/equiv.sh $(ENGINE) $(METAL_DIR)/6_final.v $(METAL_DIR)/rtl_files.f $(ENGINE_DIR)/stages \
+	  $(METAL_DIR)/equiv '$(ENGINE_BOXES)' clk
+
+signoff-metal-engine: $(METAL_OUTPUTS)
+	signoff run $(ENGINE_CONFIG) -D variant=metal $(SIGNOFF_FLAGS)
+
+handoff-metal: $(METAL_OUTPUTS)
+	@mkdir -p $(METAL_DIR)/handoff
+	cp $(METAL_DIR)/6_final.gds $(METAL_DIR)/handoff/me_engine.gds
+	cp $(METAL_DIR)/6_final.v $(METAL_DIR)/handoff/me_engine.v
+	cp $(METAL_DIR)/6_final.spef $(METAL_DIR)/handoff/me_engine.spef
+	cp $(METAL_DIR)/6_final.def $(METAL_DIR)/handoff/me_engine.def
+	cp $(ENGINE_SDC) $(METAL_DIR)/handoff/me_engine.sdc
+	cp $(METAL_VIEWS)/me_engine.lef $(METAL_VIEWS)/me_engine_ss.lib $(METAL_VIEWS)/me_engine_tt.lib \
+	  $(METAL_VIEWS)/me_engine_ff.lib $(METAL_DIR)/handoff/
+
+# both top revisions with the changed engine: their own layouts as they are, the changed engine's stream merged in
+METAL_TOP_DIR := $(BUILD)/me_top_metal
+METAL_ECO_DIR := $(BUILD)/me_top_eco_metal
+metal_signoff_vars = -D variant=metal -D engine_views=$(METAL_VIEWS) -D engine_gds=$(METAL_DIR)/6_final.gds \
+  -D engine_report=$(BUILD)/signoff/$(METAL)/report.json
+
+$(METAL_TOP_DIR)/6_final.gds: $(BUILD)/me_top/6_final.odb $(METAL_DIR)/6_final.gds $(METAL_VIEWS)/me_engine.lef \
+  scripts/merge_gds_top.py
+	@mkdir -p $(@D)
+	@echo "layout stream of me_top with $(METAL)"
+	@$(PYTHON_EXE) scripts/merge_gds_top.py $(BUILD)/me_top/6_final.def $@.new $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  "$(TECH_LEF) $(CELL_LEFS) $(METAL_VIEWS)/me_engine.lef" "$(CELL_GDS)" "$(METAL_DIR)/6_final.gds" \
+	  > $(@D)/6_final.gds.log 2>&1 || { tail -20 $(@D)/6_final.gds.log; exit 1; }
+	@mv $@.new $@
+
+$(METAL_ECO_DIR)/6_final.gds: $(BUILD)/me_top_eco/6_final.odb $(METAL_DIR)/6_final.gds $(METAL_VIEWS)/me_engine.lef \
+  scripts/merge_gds_top.py
+	@mkdir -p $(@D)
+	@echo "layout stream of me_top_eco with $(METAL)"
+	@$(PYTHON_EXE) scripts/merge_gds_top.py $(BUILD)/me_top_eco/6_final.def $@.new $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  "$(TECH_LEF) $(CELL_LEFS) $(METAL_VIEWS)/me_engine.lef" "$(CELL_GDS)" "$(METAL_DIR)/6_final.gds" \
+	  > $(@D)/6_final.gds.log 2>&1 || { tail -20 $(@D)/6_final.gds.log; exit 1; }
+	@mv $@.new $@
+
+.PHONY: signoff-metal-top signoff-metal-eco check-own-metal check-own-eco-metal signoff-metal
+
+signoff-metal-top: $(METAL_TOP_DIR)/6_final.gds $(METAL_OUTPUTS) $(BUILD)/me_top/power_sources.toml
+	signoff run signoff/me_top.toml $(metal_signoff_vars) -D power_sources=$(BUILD)/me_top/power_sources.toml \
+	  $(SIGNOFF_FLAGS)
+
+signoff-metal-eco: $(METAL_ECO_DIR)/6_final.gds $(METAL_OUTPUTS) $(BUILD)/me_top/power_sources.toml
+	signoff run signoff/me_top_eco.toml $(metal_signoff_vars) -D power_sources=$(BUILD)/me_top/power_sources.toml \
+	  -D base_build=$(BUILD)/me_top -D eco_build=$(BUILD)/me_top_eco $(SIGNOFF_FLAGS)
+
+# the project's own checks with the changed engine: four-state on the patched RTL, scan, SLVT, the drop split and flat
+# timing, each top revision's own layout as it is
+metal_check_vars = CHECK_ENGINE_NETLIST=$(METAL_DIR)/6_final.v IR_ENGINE=$(METAL) \
+  FLAT_ENGINE_NETLIST=$(call signoff_or_flow,$(METAL),layout/final.v,6_final.v) \
+  FLAT_ENGINE_SPEF=$(call signoff_or_flow,$(METAL),parasitics/SS.spef,6_final.spef)
+
+check-own-metal:
+	@status=0; \
+	for step in check-xstate check-scan-engine check-scan-top check-slvt check-ir-split check-flat-timing; do \
+	  $(MAKE) --no-print-directory $$step $(metal_check_vars) XSTATE_RTL=$(METAL_SRC)/rtl IR_TOP=me_top_metal \
+	    IR_TOP_LIMITS=me_top CHECKS_WORK=$(CHECKS_WORK)/metal \
+	    || { echo "check-own-metal: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+check-own-eco-metal:
+	@status=0; \
+	for step in check-scan-top check-slvt check-ir-split check-flat-timing; do \
+	  $(MAKE) --no-print-directory $$step $(metal_check_vars) CHECK_TOP_NETLIST=$(BUILD)/me_top_eco/6_final.v \
+	    IR_TOP=me_top_eco_metal IR_TOP_LIMITS=me_top_eco FLAT_SDC=constraints/me_top_eco_func.sdc \
+	    FLAT_TOP_NETLIST=$(call signoff_or_flow,me_top_eco_metal,layout/final.v,6_final.v) \
+	    FLAT_TOP_SPEF=$(call signoff_or_flow,me_top_eco_metal,parasitics/SS.spef,6_final.spef) \
+	    CHECKS_WORK=$(CHECKS_WORK)/eco_metal || { echo "check-own-eco-metal: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# every revision's sign-off and checks with the changed engine, one run at a time
+signoff-metal:
+	@status=0; \
+	for step in signoff-metal-engine signoff-metal-top signoff-metal-eco check-metal equiv-metal check-own-metal \
+	  check-own-eco-metal; do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff-metal: $$step failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -122,6 +122,18 @@ def slow_clock(args):
     print(f"bad input: {scaled} clock nets with {args.scale:g} times their capacitance, in {args.out}")
 
 
+def move_cell(args):
+    """A copy of a DEF with one placed cell moved one site east."""
+    text = Path(args.defin).read_text()
+    pattern = re.compile(rf"^(\s*- {re.escape(args.cell)} \S+ \+ PLACED \( )(\d+)", re.M)
+    text, moved = pattern.subn(lambda match: f"{match.group(1)}{int(match.group(2)) + args.step}", text, count=1)
+    if not moved:
+        sys.exit(f"bad input: {args.defin} places no {args.cell}")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(text)
+    print(f"bad input: {args.cell} moved {args.step} database units east, in {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -152,6 +164,13 @@ def main():
     command.add_argument("--nets", default=r"clk|clknet")
     command.add_argument("--scale", type=float, default=20.0)
     command.set_defaults(run=slow_clock)
+
+    command = commands.add_parser("move-cell", help=move_cell.__doc__)
+    command.add_argument("defin")
+    command.add_argument("out")
+    command.add_argument("cell")
+    command.add_argument("--step", type=int, default=54)
+    command.set_defaults(run=move_cell)
 
     args = parser.parse_args()
     args.run(args)

@@ -1,10 +1,9 @@
-include = "signoff/me_engine.limits.toml"
-design = "designs/me_engine.json"
+# Each revision names its design, files and frozen parts in signoff/variants: the base (release 1.2's layout) by
+# default, the metal revision with -D variant=metal.
+include = ["signoff/me_engine.limits.toml", "signoff/variants/me_engine.$variant.toml"]
 
-[files]
-synth = "build/me_engine/1_synth.v"
-def = "build/me_engine/6_final.def"
-gds = "build/me_engine/6_final.gds"
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"
@@ -52,8 +51,9 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the engine has no reset synchronizer of its own; test_mode acts in the top's synchronizers and reaches the engine only so that its port list matches the top's"
 
-# Release 1.1's share of the block's placed cells, taps and fill apart: the block (eight engines and the top) is held
-# to 420,000, of which 45,600 an engine and 55,200 the top (specification, section "Cell and power recovery").
+# The share of the block's placed cells, taps and fill apart: the block (eight engines and the top) is held to 420,000
+# cells of the function, of which 45,600 an engine and 55,200 the top, and the spare cells come on top, 472 an engine
+# and 531 at the top (specification, sections "Cell and power recovery" and "Spare cells").
 [[goal]]
 figure = "placed_cells"
-max = 45600
+max = 46072

@@ -1,21 +1,18 @@
 # The grid's bump feed points come from the floorplan stage. A whole run names them with
 # -D power_sources=build/me_top/power_sources.toml; without that the entry names the limits again, which adds nothing.
-include = ["signoff/me_top.limits.toml", "$power_sources"]
-design = "$design"
+# The metal revision (-D variant=metal) takes the changed engine into this top, whose layout it leaves as it is
+# (signoff/variants).
+include = ["signoff/me_top.limits.toml", "$power_sources", "signoff/variants/me_top.$variant.toml"]
 # The top is read flat with eight engine layouts in its GDS, so its tools get three times their usual time.
 patience = 3
 
 [vars]
-design = "design.json"
+variant = "base"
 power_sources = "signoff/me_top.limits.toml"
 engine_views = "build/me_engine/views"
 engine_gds = "build/me_engine/6_final.gds"
+engine_report = "build/signoff/me_engine/report.json"
 top_build = "build/me_top"
-
-[files]
-synth = "$top_build/1_synth.v"
-def = "$top_build/6_final.def"
-gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -81,6 +78,7 @@ load_ff = 5
 name = "me_engine"
 lef = "$engine_views/me_engine.lef"
 gds = "$engine_gds"
+report = "$engine_report"
 lib = { slow = "$engine_views/me_engine_ss.lib", typical = "$engine_views/me_engine_tt.lib", fast = "$engine_views/me_engine_ff.lib" }
 
 [[macro]]
@@ -139,14 +137,15 @@ scheme = "qualified"
 from = ["u_layer_table.access_error*", "u_layer_table.access_read_data*"]
 reason = "the core sets a response's status and data before its acknowledge rises and holds them until the next request"
 
-# Release 1.1's share of the block's placed cells, taps and fill apart: the block (eight engines and the top) is held
-# to 420,000, of which 45,600 an engine and 55,200 the top (specification, section "Cell and power recovery").
+# The share of the block's placed cells, taps and fill apart: the block (eight engines and the top) is held to 420,000
+# cells of the function, of which 45,600 an engine and 55,200 the top, and the spare cells come on top, 472 an engine
+# and 531 at the top (specification, sections "Cell and power recovery" and "Spare cells").
 [[goal]]
 figure = "placed_cells"
-max = 55200
+max = 55731
 
-# Power of the block at the typical corner on the bench workload, the engines' included: at most 620 mW in release
-# 1.1 (specification, section "Cell and power recovery").
+# Power of the block at the typical corner on the bench workload, the engines' included: at most 620 mW, spare cells
+# included (specification, sections "Cell and power recovery" and "Spare cells").
 [[goal]]
 figure = "power_mw"
 max = 620

@@ -1,23 +1,19 @@
 # The grid's bump feed points come from the base revision's floorplan stage, which the ECO keeps. A whole run names
-# them with -D power_sources=build/me_top/power_sources.toml; without that the entry names the limits again.
-include = ["signoff/me_top_eco.limits.toml", "$power_sources"]
-design = "$design"
+# them with -D power_sources=build/me_top/power_sources.toml; without that the entry names the limits again. The metal
+# revision (-D variant=metal) takes the changed engine into this revision's top, whose layout it leaves as it is
+# (signoff/variants).
+include = ["signoff/me_top_eco.limits.toml", "$power_sources", "signoff/variants/me_top_eco.$variant.toml"]
 # The top is read flat with eight engine layouts in its GDS, so its tools get three times their usual time.
 patience = 3
 
 [vars]
-design = "design.json"
+variant = "base"
 power_sources = "signoff/me_top_eco.limits.toml"
 engine_views = "build/me_engine/views"
 engine_gds = "build/me_engine/6_final.gds"
+engine_report = "build/signoff/me_engine/report.json"
 base_build = "build/me_top"
 eco_build = "build/me_top_eco"
-
-# The ECO changes no logic, so the base revision's synthesized netlist stays the reference of the equivalence check.
-[files]
-synth = "$base_build/1_synth.v"
-def = "$eco_build/6_final.def"
-gds = "$eco_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,12 +22,6 @@ sdc = ["constraints/me_top_eco_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/me_top_eco_shift.sdc"]
-
-# Against the base revision's routed layout, the clock trees, the logic and the outline stay as they were. Pins are
-# not held, since the result pins move to the east edge.
-[frozen]
-start = "$base_build/6_final.def"
-keep = ["clock_tree", "logic", "outline"]
 
 # At most 4% of the 52,236 placed cells of the base revision's top in release 1.1 (run T15, counted by
 # scripts/cell_classes.tcl) may be added, resized or moved, 2,089 cells, and a cell that is both resized and moved
@@ -109,6 +99,7 @@ load_ff = 5
 name = "me_engine"
 lef = "$engine_views/me_engine.lef"
 gds = "$engine_gds"
+report = "$engine_report"
 lib = { slow = "$engine_views/me_engine_ss.lib", typical = "$engine_views/me_engine_tt.lib", fast = "$engine_views/me_engine_ff.lib" }
 
 [[macro]]

@@ -1,9 +1,14 @@
 # spare cells
 # Each cluster stands beside the registers of one unit and holds gates of every kind that a late fix may need,
-# scan flops behind a clock gate of its own, and tie cells for the fix to use. Gate inputs, flop data and the
-# gate's enable are tied low by tie cells of the cluster, and outputs are left open. The clock gate's test enable
-# is the scan enable, so the flops shift with their chain and hold in functional mode; an ECO that uses one ties
-# the gate's enable high instead, and no cell of the clock tree changes.
+# scan flops behind a clock gate of its own, and tie cells for the fix to use. Gate inputs and flop data are tied
+# low by tie cells of the cluster, and outputs are left open. The clock gate's test enable is the scan enable, so the
+# flops shift with their chain.
+#
+# The clock gate's enable is the active-high reset of the cluster's clock domain (the inverted output of a reset
+# register nearby), so the flops load their tied data during reset and see no edge after it. A gate whose enable is
+# tied off is a constant to the timer, which then leaves its flops unclocked in both modes and the scan input that
+# follows them unconstrained. A fix that uses a spare flop moves the enable to its own condition, and no cell of the
+# clock tree changes.
 
 proc spare_master {name flavour} {
     set master [[ord::get_db] findMaster "${name}_ASAP7_75t_$flavour"]
@@ -56,7 +61,29 @@ proc spare_net {name} {
     return $net
 }
 
-# Clusters are {label pattern count clock_port}; the mix is {cell count ...} of the gates and the ECO's tie cells.
+# the inverted output of the register nearest a point among those that match a pattern
+proc reset_net {pattern x y} {
+    set best ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+        lassign [inst_center $inst] rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $inst $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "spares: no reset register matches $pattern"
+    }
+    set net [[[lindex $best 0] findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        error "spares: [[lindex $best 0] getName] drives no inverted output"
+    }
+    return $net
+}
+
+# Clusters are {label pattern count clock_port reset_register}; the mix is {cell count ...} of the gates and the ECO's
+# tie cells.
 proc insert_spares {clusters mix flops flavour tie_fanout enable_port} {
     set block [ord::get_db_block]
     set enable [port_net $enable_port]
@@ -67,7 +94,7 @@ proc insert_spares {clusters mix flops flavour tie_fanout enable_port} {
     set untouchable {}
     set tie_nets {}
     foreach cluster $clusters {
-        lassign $cluster label pattern count clock_port
+        lassign $cluster label pattern count clock_port reset
         set clock [port_net $clock_port]
         set index 0
         foreach centre [spare_points $pattern $count] {
@@ -84,19 +111,30 @@ proc insert_spares {clusters mix flops flavour tie_fanout enable_port} {
                 for {set i 0} {$i < $number} {incr i} {
                     set inst [spare_inst $master "${prefix}_${kind}_$i" $x $y]
                     lappend cells $inst
+                    set pins 0
                     foreach term [$inst getITerms] {
                         if {[$term isInputSignal]} {
                             lappend inputs $term
+                            incr pins
+                        }
+                    }
+                    # A cell with no connection at all would read as added once a fix connects it, so a tie cell
+                    # for a fix drives a net of its own from the start.
+                    if {!$pins} {
+                        foreach term [$inst getITerms] {
+                            if {[$term isOutputSignal]} {
+                                $term connect [spare_net "${prefix}_${kind}_${i}_out"]
+                            }
                         }
                     }
                 }
             }
 
-            # gated flops, data tied, on the chains once stitched
+            # gated flops, data tied, on the chains once stitched; the gate opens during reset
             set gate_inst [spare_inst $gate "${prefix}_clock_gate" $x $y]
             [$gate_inst findITerm CLK] connect $clock
             [$gate_inst findITerm SE] connect $enable
-            lappend inputs [$gate_inst findITerm ENA]
+            [$gate_inst findITerm ENA] connect [reset_net $reset $x $y]
             set gated [spare_net "${prefix}_clock"]
             [$gate_inst findITerm GCLK] connect $gated
             for {set i 0} {$i < $flops} {incr i} {
@@ -119,13 +157,13 @@ proc insert_spares {clusters mix flops flavour tie_fanout enable_port} {
                 }
             }
             incr total [expr {[llength $cells] + 1 + $flops}]
-            lappend untouchable {*}$cells
+            lappend untouchable {*}$cells $gate_inst
         }
     }
     global_connect
 
-    # Repair would size, buffer or remove a gate that drives nothing. The flops and the clock gate stay free, since
-    # the tree builder stops on a sink that it may not touch.
+    # Repair would size, buffer or remove a gate that drives nothing, and the tree's repair would size the clock
+    # gates up. The flops stay free, since the tree builder stops on a sink that it may not touch.
     foreach inst $untouchable {
         $inst setDoNotTouch 1
     }
@@ -134,4 +172,105 @@ proc insert_spares {clusters mix flops flavour tie_fanout enable_port} {
     }
     puts "spares: $total cells in [llength $clusters] groups of clusters"
     return $total
+}
+
+# The spare clock gates join the tree after it is built, so that the tree is built as it would be without them.
+# Each is driven from the nearest net of its clock's ungated tree that the edge reaches between lead plus window and
+# lead before the registers' mean, which puts its flops within the registers' spread, and it keeps its smallest size.
+proc detach_spare_gates {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_*_clock_gate [$inst getName]]} continue
+        set term [$inst findITerm CLK]
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getBTermCount] == 0} {
+            error "spares: [$inst getName] is not on a clock port"
+        }
+        lappend detached [list $inst [[lindex [$net getBTerms] 0] getName]]
+        $inst setDoNotTouch 0
+        $term disconnect
+    }
+    puts "spares: [llength $detached] clock gates taken off the clock nets"
+    return $detached
+}
+
+# the clock port at the root of a tree net, or "" behind a clock gate
+proc tree_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[$net getBTermCount] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net ""
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                set net [$term getNet]
+            }
+        }
+        if {$net eq ""} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc attach_spare_gates {detached lead window} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    set corner [[lindex [sta::scenes] 0] name]
+
+    # feeds of each clock: tree nets reached early enough, by the place of their driver
+    set feeds {}
+    foreach clock [lsort -unique [lmap entry $detached { lindex $entry 1 }]] {
+        set target [expr {[::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] $corner]] - $lead}]
+        set latest ""
+        set found {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [$net getBTermCount] > 0 || [tree_root $net] ne $clock} continue
+            foreach term [$net getITerms] {
+                if {![$term isOutputSignal]} continue
+                set arrival [clock_arrival_at [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
+                if {$arrival eq ""} continue
+                if {$arrival <= $target && $arrival >= $target - $window} {
+                    dict set found $net [term_center $term]
+                }
+                if {$latest eq "" || $arrival > [lindex $latest 1]} {
+                    set latest [list $net $arrival [term_center $term]]
+                }
+            }
+        }
+        if {![dict size $found]} {
+            dict set found [lindex $latest 0] [lindex $latest 2]
+        }
+        dict set feeds $clock $found
+        puts [format "spares: %s gates aimed at %.1f ps, %d nets early enough" $clock $target [dict size $found]]
+    }
+
+    foreach entry $detached {
+        lassign $entry inst clock
+        lassign [inst_center $inst] x y
+        set parent ""
+        set distance 1e30
+        dict for {net place} [dict get $feeds $clock] {
+            lassign $place fx fy
+            set d [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$d < $distance} {
+                set distance $d
+                set parent $net
+            }
+        }
+        [$inst findITerm CLK] connect $parent
+        $inst setDoNotTouch 1
+        puts [format "spares: %s from %s, whose driver is %.1f um away" [$inst getName] [$parent getName] \
+            [expr {$distance / double($dbu)}]]
+    }
 }

@@ -13,8 +13,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 insert_spares $spare_clusters $spare_mix $spare_flops $spare_flavour $spare_tie_fanout scan_en
 
 # The reference netlist of the equivalence check holds the spare cells too, since the RTL has none, so that every
-# register of the layout has its match.
-write_verilog $::env(OUT_DIR)/3_spares.v
+# register of the layout has its match. Taps are left out, as synthesis has none.
+write_verilog -remove_cells $tap_cell $::env(OUT_DIR)/3_spares.v
 
 # scan chains by location
 scan_stitch [llength [get_ports scan_in*]] scan_in scan_out [expr {10 * $row_height}]

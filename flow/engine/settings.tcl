@@ -38,9 +38,9 @@ set scan_chain_limit 1000
 
 # spare cells, about 1% of the placed cells (specification, section "Spare cells")
 set spare_clusters {
-    {cost u_cost_track.* 4 clk}
-    {sequencer u_cand_seq.* 2 clk}
-    {align u_window_align.* 2 clk}
+    {cost u_cost_track.* 4 clk rst_n_q*}
+    {sequencer u_cand_seq.* 2 clk rst_n_q*}
+    {align u_window_align.* 2 clk rst_n_q*}
 }
 set spare_mix {
     INVx1 7 BUFx2 4 HB1xp67 4 NAND2x1 5 NOR2x1 5 AOI21x1 3 OAI21x1 3 AOI22x1 3 OAI22x1 3 AO22x1 2
@@ -49,6 +49,9 @@ set spare_mix {
 set spare_flops 6
 set spare_flavour R
 set spare_tie_fanout 26
+# a spare clock gate hangs on a tree net reached this much before the registers' mean, within the window
+set spare_gate_lead 20
+set spare_gate_window 15
 
 # placement
 set place_density 0.70

@@ -20,8 +20,8 @@ run_hook LONG_NETS
 insert_spares $spare_clusters $spare_mix $spare_flops $spare_flavour $spare_tie_fanout scan_en
 
 # The reference netlist of the equivalence check holds the spare cells too, since the RTL has none, so that every
-# register of the layout has its match.
-write_verilog $::env(OUT_DIR)/3_spares.v
+# register of the layout has its match. Taps are left out, as synthesis has none.
+write_verilog -remove_cells $tap_cell $::env(OUT_DIR)/3_spares.v
 
 # scan segments by location
 top_scan_stitch $core_scan_chains $engine_chains_per_top_chain $engine_scan_chains $scan_band

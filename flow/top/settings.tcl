@@ -39,11 +39,11 @@ set scan_chain_limit 4000
 
 # spare cells, about 1% of the placed cells (specification, section "Spare cells")
 set spare_clusters {
-    {dispatch u_dispatch.* 1 clk}
-    {merge u_merge.* 2 clk}
-    {broadcast u_fill_bcast.* 3 clk}
-    {spine b*_column* 2 clk}
-    {ring u_ring_ctrl.* 1 ring_clk}
+    {dispatch u_dispatch.* 1 clk unit_rst_n*}
+    {merge u_merge.* 2 clk unit_rst_n*}
+    {broadcast u_fill_bcast.* 3 clk unit_rst_n*}
+    {spine b*_column* 2 clk unit_rst_n*}
+    {ring u_ring_ctrl.* 1 ring_clk u_ring_reset.second_stage*}
 }
 set spare_mix {
     INVx1 7 BUFx2 4 HB1xp67 4 NAND2x1 5 NOR2x1 5 AOI21x1 3 OAI21x1 3 AOI22x1 3 OAI22x1 3 AO22x1 2
@@ -52,6 +52,9 @@ set spare_mix {
 set spare_flops 6
 set spare_flavour R
 set spare_tie_fanout 26
+# a spare clock gate hangs on a tree net reached this much before the registers' mean, within the window
+set spare_gate_lead 20
+set spare_gate_window 15
 
 # placement
 set port_column_width 12.0

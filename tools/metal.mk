@@ -71,23 +71,32 @@ metal-engine: $(METAL_OUTPUTS)
 
 # what the change touched: cells (none may differ), nets rewired, layers, spare cells used, boundary wires, and the
 # timing views against the base's at every corner
-check-metal: $(METAL_OUTPUTS) checks/metal_eco.py
+check-metal: $(METAL_OUTPUTS) $(ENGINE_VIEWS)/me_engine_ss.lib $(ENGINE_VIEWS)/me_engine_tt.lib $(ENGINE_VIEWS)/me_engine_ff.lib \
+  checks/metal_eco.py
 	python3 checks/metal_eco.py $(ENGINE_DIR)/6_final.def $(METAL_DIR)/6_final.def $(ENGINE_VIEWS) $(METAL_VIEWS) \
 	  | tee $(METAL_DIR)/metal_eco.rpt
 
 # the same on a copy of the changed layout with one spare cell moved by a site
-check-metal-bad: $(METAL_OUTPUTS)
+check-metal-bad: $(METAL_OUTPUTS) $(ENGINE_VIEWS)/me_engine_ss.lib $(ENGINE_VIEWS)/me_engine_tt.lib \
+  $(ENGINE_VIEWS)/me_engine_ff.lib
 	@$(CHECK_PYTHON) checks/bad_input.py move-cell $(METAL_DIR)/6_final.def $(CHECKS_WORK)/metal_bad/6_final.def \
 	  spare_cost0_inv_0
 	@$(call expect_failure,python3 checks/metal_eco.py $(ENGINE_DIR)/6_final.def $(CHECKS_WORK)/metal_bad/6_final.def \
 	  $(ENGINE_VIEWS) $(METAL_VIEWS),$(CHECKS_WORK)/metal_bad/check.log,cells moved)
 
-# the changed engine against its reference netlist, and against the patched RTL
-equiv-metal: $(METAL_DIR)/6_final.odb $(METAL_DIR)/1_synth.v
+# The changed engine against the patched RTL. The proof's hints come from a synthesis of the patched RTL, whose
+# netlist serves nothing else; the base's hints name the base's logic and left the proof undecided.
+$(METAL_DIR)/synth/1_synth.v: $(METAL_DIR)/me_engine.json $(ENGINE_SDC) $(SYNTH_INPUTS)
+	@mkdir -p $(@D)
+	@echo "synthesis of the patched RTL of $(METAL), for the proof's hints"
+	@printf '%s\n' $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(ENGINE_RTL)) > $(@D)/rtl_files.f
+	@rm -rf $(@D)/stages
+	@$(call synth_run,$(ENGINE),$(@D)/rtl_files.f,$(ENGINE_SDC),$(@D),$(ENGINE_BOXES))
+
+equiv-metal: $(METAL_DIR)/6_final.odb $(METAL_DIR)/synth/1_synth.v
 	@echo "equivalence of $(METAL_DIR)/6_final.v with the patched RTL"
-	@printf '%s\n' $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(ENGINE_RTL)) > $(METAL_DIR)/rtl_files.f
 	@SS_LIBS='$(SS_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' EQUIV_THREADS=$(EQUIV_THREADS) \
-	  tools/equiv.sh $(ENGINE) $(METAL_DIR)/6_final.v $(METAL_DIR)/rtl_files.f $(ENGINE_DIR)/stages \
+	  tools/equiv.sh $(ENGINE) $(METAL_DIR)/6_final.v $(METAL_DIR)/synth/rtl_files.f $(METAL_DIR)/synth/stages \
 	  $(METAL_DIR)/equiv '$(ENGINE_BOXES)' clk
 
 signoff-metal-engine: $(METAL_OUTPUTS)
@@ -171,3 +180,43 @@ signoff-metal:
 	  $(MAKE) --no-print-directory $$step || { echo "signoff-metal: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# hand-off views of both top revisions with the changed engine: the top's own netlist, abstract, wires and constraints
+# as they are, its timing views written again with the changed engine's, each corner in a session of its own, and the
+# stream with the changed engine's
+define metal_top_views
+$(2)/views/$(1)_ss.lib: $(BUILD)/$(1)/6_final.odb $(METAL_VIEWS)/me_engine_ss.lib flow/top/views.tcl
+	@mkdir -p $(2)/views
+	@$(call metal_top_env,$(1)) LIBS='$(SS_LIBS) $(METAL_VIEWS)/me_engine_ss.lib' VIEW_CORNER=ss VIEW_LIB=$$@ \
+	  $$(call pnr_run,flow/top/views.tcl,$(2)/views/views_ss.log)
+
+$(2)/views/$(1)_tt.lib: $(BUILD)/$(1)/6_final.odb $(METAL_VIEWS)/me_engine_tt.lib flow/top/views.tcl
+	@mkdir -p $(2)/views
+	@$(call metal_top_env,$(1)) LIBS='$(TT_LIBS) $(METAL_VIEWS)/me_engine_tt.lib' VIEW_CORNER=tt VIEW_LIB=$$@ \
+	  $$(call pnr_run,flow/top/views.tcl,$(2)/views/views_tt.log)
+
+$(2)/views/$(1)_ff.lib: $(BUILD)/$(1)/6_final.odb $(METAL_VIEWS)/me_engine_ff.lib flow/top/views.tcl
+	@mkdir -p $(2)/views
+	@$(call metal_top_env,$(1)) LIBS='$(FF_LIBS) $(METAL_VIEWS)/me_engine_ff.lib' VIEW_CORNER=ff VIEW_LIB=$$@ \
+	  $$(call pnr_run,flow/top/views.tcl,$(2)/views/views_ff.log)
+
+handoff-metal-$(1): $(2)/6_final.gds $(2)/views/$(1)_ss.lib $(2)/views/$(1)_tt.lib $(2)/views/$(1)_ff.lib \
+  $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $(2)/handoff
+	cp $(2)/6_final.gds $(2)/handoff/$(1).gds
+	cp $(BUILD)/$(1)/6_final.v $(2)/handoff/$(1).v
+	cp $(BUILD)/$(1)/6_final.spef $(2)/handoff/$(1).spef
+	cp $(BUILD)/$(1)/6_final.def $(2)/handoff/$(1).def
+	cp $(BUILD)/$(1)/views/$(1).lef $(2)/views/$(1)_ss.lib $(2)/views/$(1)_tt.lib $(2)/views/$(1)_ff.lib $(2)/handoff/
+	cp $(BUILD)/$(1)/views/$(1)_func.sdc $(BUILD)/$(1)/views/$(1)_ports.sdc $(2)/handoff/
+	cd $(2)/handoff && sha256sum $(1)* > SHA256SUMS
+endef
+
+# The view session reads the top revision's layout, wires and constraints where its own views were written.
+metal_top_env = OUT_DIR=$(BUILD)/$(1) SDC=$(BUILD)/$(1)/views/$(1)_func.sdc CELL_LEFS='$(CELL_LEFS)' \
+  MACRO_LEFS='$(METAL_VIEWS)/me_engine.lef' DONT_USE='$(TOP_DONT_USE)'
+
+$(eval $(call metal_top_views,me_top,$(METAL_TOP_DIR)))
+$(eval $(call metal_top_views,me_top_eco,$(METAL_ECO_DIR)))
+
+.PHONY: handoff-metal-me_top handoff-metal-me_top_eco

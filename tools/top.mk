@@ -135,7 +135,7 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.hash
 	  $(call pnr_run,flow/top/final_report.tcl,$(TOP_DIR)/6_final_report.log)
 
 $(TOP_DIR)/2_floorplan.def $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/2_floorplan.odb
-$(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v: $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v $(TOP_DIR)/3_spares.v: $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.sdc: $(TOP_DIR)/6_final.odb
 
 # layout stream: the top's DEF with the platform's cell layouts and the engine's own GDS, all read in place

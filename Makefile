@@ -144,18 +144,21 @@ clean-engine:
 
 test: $(CI_TARGETS)
 
-# every level from a clean checkout to GDS, the ECO revision included, the sign-off command on each, then the
-# project's own checks; outside CI
+# every level from a clean checkout to GDS, the ECO and metal revisions included, the sign-off command on each, then
+# the project's own checks; outside CI
 .PHONY: signoff handoff
 signoff:
 	@status=0; \
-	for step in signoff-engine signoff-top signoff-eco equiv-eco check-own check-own-eco check-eco-disturbance; do \
+	for step in signoff-engine signoff-top signoff-eco equiv-eco check-own check-own-eco check-eco-disturbance \
+	  signoff-metal-engine signoff-metal-top signoff-metal-eco check-metal equiv-metal check-own-metal \
+	  check-own-eco-metal; do \
 	  $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# hand-off views of both levels and of the ECO revision: GDS, LEF, Liberty, netlist, SPEF and SDC
-handoff: handoff-engine handoff-top handoff-eco
+# hand-off views of both levels, of the ECO revision and of the metal revision (the changed engine and both tops
+# with it): GDS, LEF, Liberty, netlist, SPEF and SDC
+handoff: handoff-engine handoff-top handoff-eco handoff-metal handoff-metal-me_top handoff-metal-me_top_eco
 
 # the layout pictures of doc/images, drawn from the routed DEF of each level and reduced for the README
 .PHONY: doc-images

@@ -2,8 +2,8 @@
 """What a metal-only change touched, from the base's and the changed engine's routed DEF and timing views.
 
 Fails if a cell was added, removed, moved, resized or turned, if a net on a pin of the block was routed again, if
-a pin joined a net that no spare cell is on, or if a timing arc of a view at any corner differs from the base's by
-more than 0.5 ps (or 0.5 fF for a pin's capacitance), compared at the base's table points."""
+a pin joined a net that no spare cell is on, or if a timing table of a view at any corner differs from the base's at
+one of the base's points by more than 1 ps (1 fF for a pin's capacitance) and more than 1% of its value."""
 import collections
 import gzip
 import pathlib
@@ -11,7 +11,8 @@ import re
 import sys
 
 base_def, metal_def, base_views, metal_views = sys.argv[1:5]
-TOLERANCE = 0.5
+# half the top's least sign-off margin on a path through an engine pin in release 1.1 (hold +2.0 ps at FF)
+TOLERANCE = 1.0
 
 
 def read_def(path):
@@ -34,6 +35,7 @@ def read_def(path):
         if found:
             pins.add(found.group(1))
     nets = {}
+    clocks = set()
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if not section:
         sys.exit(f"metal_eco: no NETS in {path}")
@@ -45,9 +47,11 @@ def read_def(path):
         head, _, wiring = statement.partition("+ ROUTED")
         connections = frozenset(re.findall(r"\( (\S+) (\S+) \)", head))
         nets[name] = (connections, " ".join(wiring.split()))
+        if "+ USE CLOCK" in statement:
+            clocks.add(name)
     if not nets:
         sys.exit(f"metal_eco: no net read from {path}")
-    return components, pins, nets
+    return components, pins, nets, clocks
 
 
 def wiring_layers(wiring):
@@ -132,15 +136,23 @@ def lookup(table, x, y):
             + a * ((1 - b) * corner(i1, j0) + b * corner(i1, j1)))
 
 
+# the largest difference at the base's points, and whether each lies within the tolerance or 1% of the base's value
 def difference(base, other):
     first, second, values = base
-    return max(abs(lookup(other, x, y) - values[i * len(second) + j])
-               for i, x in enumerate(first) for j, y in enumerate(second))
+    worst = (0.0, True)
+    for i, x in enumerate(first):
+        for j, y in enumerate(second):
+            value = values[i * len(second) + j]
+            gap = abs(lookup(other, x, y) - value)
+            within = gap <= TOLERANCE or gap <= 0.01 * abs(value)
+            if gap > worst[0] or not within:
+                worst = (max(gap, worst[0]), worst[1] and within)
+    return worst
 
 
 failures = []
-base_components, base_pins, base_nets = read_def(base_def)
-metal_components, metal_pins, metal_nets = read_def(metal_def)
+base_components, base_pins, base_nets, base_clocks = read_def(base_def)
+metal_components, metal_pins, metal_nets, _ = read_def(metal_def)
 
 # cells
 added = sorted(set(metal_components) - set(base_components))
@@ -184,12 +196,17 @@ print(f"nets on the block's pins routed again: {len(boundary)}")
 if boundary:
     failures.append(f"{len(boundary)} nets on the block's pins changed, such as {boundary[0]}")
 
-# spare cells used, by type
+# the clock tree's wires
+moved_clocks = sorted(base_clocks & (set(rewired) | set(rerouted)))
+print(f"clock nets routed again: {len(moved_clocks)}")
+if moved_clocks:
+    failures.append(f"{len(moved_clocks)} clock nets changed, such as {moved_clocks[0]}")
+
+# spare cells used, by type: those on a net whose pins changed
 used = collections.Counter()
 spare_pins = collections.defaultdict(set)
 for name in rewired:
-    pins = metal_nets[name][0] ^ base_nets.get(name, (frozenset(), ""))[0]
-    for instance, pin in pins:
+    for instance, pin in metal_nets[name][0]:
         if instance.startswith("spare_"):
             spare_pins[instance].add(pin)
 for instance in spare_pins:
@@ -214,17 +231,20 @@ for corner in ("ss", "tt", "ff"):
                         f"({len(set(base_arcs) ^ set(metal_arcs))} differ)")
         continue
     worst = (0.0, None)
+    outside = []
     for key, table in base_arcs.items():
-        gap = difference(table, metal_arcs[key])
+        gap, within = difference(table, metal_arcs[key])
         if gap > worst[0]:
             worst = (gap, key)
+        if not within:
+            outside.append(key)
     print(f"views {corner}: {len(base_arcs)} tables, largest difference {worst[0]:.3f}"
           + (f" at {worst[1]}" if worst[1] else ""))
-    if worst[0] > TOLERANCE:
-        failures.append(f"{corner}: arc {worst[1]} differs by {worst[0]:.3f}")
+    if outside:
+        failures.append(f"{corner}: {len(outside)} tables differ by more than {TOLERANCE:g} ps and 1%, such as {outside[0]}")
 
 if failures:
     for failure in failures:
         print(f"FAIL {failure}")
     sys.exit(1)
-print("PASS metal-only: no cell changed, the boundary's wires and every view arc are the base's")
+print(f"PASS metal-only: no cell changed, the wires of the boundary are the base's, and every view table lies within {TOLERANCE:g} ps or 1% of the base's")

@@ -215,7 +215,7 @@ comes from a register, so after a transfer it can fall for one cycle even when t
    * - 23:16, 31:24
      - predicted vector for window 1: x, y
    * - 39:32, 47:40
-     - predicted vector for the base candidate: x, y
+     - predicted vector for the base candidate: x, y (ignored by the metal revision)
    * - 55:48
      - ``lambda``, vector cost weight (unsigned)
    * - 95:56
@@ -261,6 +261,11 @@ For each candidate and shape, ``SAD`` is the sum of absolute differences over th
 where ``(vx, vy)`` is the candidate's vector and ``(px, py)`` the predictor's vector for its reference. A window
 candidate's vector is ``(x - 48, y - 16)`` for an even ``mb_x`` and ``(x - 64, y - 16)`` for an odd one. The base
 candidate compares the current block with the 2x upsampled base-layer block and has vector ``(0, 0)``.
+
+The metal revision of the engine (specification, section "Metal revision") changes the base candidate's cost only:
+for every shape it is its ``SAD`` alone, and predictor bits 47:32 are not read. Window candidates keep the cost
+above, and the tie rule below is unchanged. Release 1.2's base layers carry the function above, and the views of the
+metal revision the changed one (integration reference, section "Revisions and their views").
 
 For each shape the result gives the candidate with the smallest cost. Equal costs go to the smaller reference index, then to
 the smaller ``y``, then to the smaller ``x``, with ``x = y = 0`` for the base candidate. The result therefore does not depend

@@ -27,9 +27,11 @@ puts "metal: [llength $ties] spare tie-high cells"
 # alone is held, the engine's boundary and the clock tree among them.
 global_route -start_incremental
 set changed [tie_base_vector $ties $tie_fanout]
+set held {}
 foreach net [$block getNets] {
-    if {$net ni $changed && ![$net isSpecial]} {
+    if {$net ni $changed && ![$net isSpecial] && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
+        lappend held $net
     }
 }
 foreach net $changed {
@@ -41,10 +43,8 @@ global_route -end_incremental
 lassign [split $routing_layers -] lowest highest
 detailed_route -output_drc $::env(OUT_DIR)/6_final_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest \
     -verbose 1
-foreach net [$block getNets] {
-    if {$net ni $changed} {
-        $net setDoNotTouch 0
-    }
+foreach net $held {
+    $net setDoNotTouch 0
 }
 
 set channel [open $::env(OUT_DIR)/metal_nets.txt w]

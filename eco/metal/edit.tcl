@@ -1,7 +1,8 @@
 # the change of function as a netlist edit
 # The base token's predicted vector (predictor fields mv2_x and mv2_y, bits 32 to 47 of each slot's register) is
-# read as zero: every functional load of those registers' outputs moves to a tie-high net. The registers keep their
-# data and their place on the scan chains. SDFH has only QN, so a register that holds zero drives one.
+# read as zero: every load of those registers' outputs in the cost logic moves to a tie-high net. The registers keep
+# their data, their hold muxes and their place on the scan chains. SDFH has only QN, so a register that holds zero
+# drives one.
 
 set predictor_width 56
 set base_vector_bits {32 47}
@@ -24,14 +25,14 @@ proc base_vector_registers {} {
     return $registers
 }
 
-# a load that only passes the register on to scan inputs, through buffers of the chain
+# a load that only passes the register on to scan inputs, through buffers and inverters of the chain
 proc scan_only {term} {
     set inst [$term getInst]
     set master [$inst getMaster]
     if {[$master isSequential]} {
         return [expr {[[$term getMTerm] getName] eq "SI"}]
     }
-    if {![regexp {^(BUF|HB)} [$master getName]]} {
+    if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
         return 0
     }
     foreach out [$inst getITerms] {
@@ -48,24 +49,43 @@ proc scan_only {term} {
     return 1
 }
 
-# the functional loads of the base vector registers, as {register net term} entries
+# a load whose gate feeds the register's own data input: the mux that holds the register between writes
+proc holds_register {term register} {
+    foreach out [[$term getInst] getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach load [[$out getNet] getITerms] {
+            if {[$load getInst] eq $register && [[$load getMTerm] getName] eq "D"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# the loads of the base vector registers in the cost logic, as {register net term} entries; the scan path and the
+# registers' own hold muxes keep the register's value
 proc base_vector_loads {} {
     set loads {}
+    set kept 0
     foreach register [base_vector_registers] {
         set net [[$register findITerm QN] getNet]
         if {$net eq "NULL"} {
             error "metal: [$register getName] drives nothing"
         }
         foreach term [$net getITerms] {
-            if {[$term isInputSignal] && ![scan_only $term]} {
+            if {![$term isInputSignal]} continue
+            if {[scan_only $term] || [holds_register $term $register]} {
+                incr kept
+            } else {
                 lappend loads [list $register $net $term]
             }
         }
     }
+    puts "metal: [llength $loads] loads of the base vector to tie, $kept on the scan path and the hold muxes kept"
     return $loads
 }
 
-proc term_center {term} {
+proc load_center {term} {
     set box [[$term getInst] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -77,7 +97,7 @@ proc tie_base_vector {ties fanout} {
     set changed {}
     foreach entry [base_vector_loads] {
         lassign $entry register net term
-        lassign [term_center $term] x y
+        lassign [load_center $term] x y
         set best ""
         foreach tie $ties {
             set name [$tie getName]
@@ -100,7 +120,9 @@ proc tie_base_vector {ties fanout} {
             $tie setDoNotTouch 0
             $output connect $tied
             $tie setDoNotTouch $held
-            lappend changed $tied
+        }
+        if {[$output getNet] ni $changed} {
+            lappend changed [$output getNet]
         }
         $term disconnect
         $term connect [$output getNet]

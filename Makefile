@@ -17,8 +17,52 @@ ENGINE_SDC := constraints/$(ENGINE).sdc
 ENGINE_CONFIG := signoff/$(ENGINE).toml
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
-CI_TARGETS := ci-engine
 ENGINE_EQUIV_STAGE := 6_final
+
+# continuous integration
+# Each CI step is a make of its own, started once the steps that it follows have passed, so that independent steps run
+# side by side on their own share of the cores. A step's make takes the products of every other step as up to date
+# (-o) and never looks behind them, because two makes that reach one stage stamp race on its .hash.new file. A step
+# must therefore follow every step whose products it reads.
+CI_TARGETS := ci-engine
+CI_DIR := $(BUILD)/ci
+CI_PRODUCTS :=
+
+# shares of the CI machine's 15 cores: layouts at PNR_THREADS, the top's bench with its mutants and coverage, checks
+CI_CORES_layout := 0-5
+CI_CORES_bench := 6-10
+CI_CORES_checks := 11-14
+
+# a step: lane, step, the steps that it follows, share of the cores, files that this step alone builds
+ci_step = $(eval $(call ci_step_rule,$(1),$(2),$(3),$(4),$(5)))
+define ci_step_rule
+CI_STEPS_$(1) += $(2)
+CI_PRODUCTS += $(5)
+.PHONY: ci/$(2)
+ci/$(2): $(addprefix ci/,$(3))
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/$(2).failed; \
+	for before in $(3); do \
+	  if [ -e $(CI_DIR)/$$$$before.failed ]; then \
+	    echo "$(1): $(2) not run, because $$$$before did not pass"; echo "not run" > $(CI_DIR)/$(2).failed; exit 0; \
+	  fi; \
+	done; \
+	start=$$$$(date +%s); \
+	taskset -c $(CI_CORES_$(4)) $$(MAKE) --no-print-directory $$(addprefix -o ,$$(filter-out $(5),$$(CI_PRODUCTS))) \
+	  SIGNOFF_JOBS=$$$$(taskset -c $(CI_CORES_$(4)) nproc) $(2) \
+	  || { echo "$(1): $(2) failed"; echo failed > $(CI_DIR)/$(2).failed; }; \
+	echo "$(1): $(2) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+# a lane passes when every one of its steps has passed
+define ci_lane_rule
+.PHONY: $(1)
+$(1): $(addprefix ci/,$(CI_STEPS_$(1)))
+	@status=0; \
+	for step in $(CI_STEPS_$(1)); do \
+	  if [ -e $(CI_DIR)/$$$$step.failed ]; then echo "$(1): $$$$step $$$$(cat $(CI_DIR)/$$$$step.failed)"; status=1; fi; \
+	done; \
+	exit $$$$status
+endef
 
 include tools/common.mk
 include $(filter-out tools/common.mk,$(sort $(wildcard tools/*.mk)))
@@ -128,21 +172,28 @@ images-engine: $(ENGINE_DIR)/3_place.odb
 	IMAGE_DEF=$(ENGINE_DIR)/3_place.def IMAGE_STEM=$(ENGINE_DIR)/3_place QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/save_image.tcl > $(ENGINE_DIR)/3_place.image.log 2>&1
 
-# every step runs, and any failure fails the whole
-ci-engine:
-	@status=0; \
-	for step in bench-engine place-engine early-engine check-floorplan-engine final-engine slack-engine \
-	  route-check-engine equiv-engine; do \
-	  start=$$(date +%s); \
-	  $(MAKE) $$step || { echo "ci-engine: $$step failed"; status=1; }; \
-	  echo "ci-engine: $$step took $$(( $$(date +%s) - start )) s"; \
-	done; \
-	exit $$status
+# CI steps of the engine
+$(call ci_step,ci-engine,bench-engine,,checks)
+$(call ci_step,ci-engine,place-engine,,layout,$(ENGINE_DIR)/3_place.odb)
+$(call ci_step,ci-engine,early-engine,place-engine,checks)
+$(call ci_step,ci-engine,check-floorplan-engine,place-engine,checks)
+$(call ci_step,ci-engine,final-engine,place-engine,layout,$(ENGINE_DIR)/6_final.odb)
+$(call ci_step,ci-engine,slack-engine,final-engine,checks)
+$(call ci_step,ci-engine,route-check-engine,final-engine,checks)
+$(call ci_step,ci-engine,equiv-engine,final-engine,checks)
 
 clean-engine:
 	rm -rf $(ENGINE_DIR)
 
-test: $(CI_TARGETS)
+# the CI lanes in one make, their steps side by side as far as their order allows; each block of the log is one step
+$(foreach lane,$(CI_TARGETS),$(eval $(call ci_lane_rule,$(lane))))
+
+test:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory --keep-going --output-sync=recurse \
+	  -j $(words $(foreach lane,$(CI_TARGETS),$(CI_STEPS_$(lane)))) $(CI_TARGETS) || status=1; \
+	echo "test: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 # every level from a clean checkout to GDS, the ECO and metal revisions included, the sign-off command on each, then
 # the project's own checks; outside CI

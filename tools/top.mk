@@ -265,15 +265,17 @@ images-top: $(TOP_DIR)/3_place.odb
 	ENGINE_LEF=$(ENGINE_LEF) IMAGE_DEF=$(abspath $(TOP_DIR)/3_place.def) IMAGE_PREFIX=$(abspath $(TOP_DIR)/3_place) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/image.tcl >> $(TOP_DIR)/images.log 2>&1
 
-# Every step runs, and any failure fails the whole. Each step's wall time is printed.
-ci-top:
-	@status=0; \
-	for step in bench-top place-top early-top final-top check-floorplan-top slack-top route-check-top equiv-top; do \
-	  start=$$(date +%s); \
-	  $(MAKE) $$step || { echo "ci-top: $$step failed"; status=1; }; \
-	  echo "ci-top: $$step took $$(( $$(date +%s) - start )) s"; \
-	done; \
-	exit $$status
+# CI steps of the top; the engine's views of every corner come first, because synthesis, the clock tree and the early
+# sign-off read them
+$(call ci_step,ci-top,bench-top,,bench)
+$(call ci_step,ci-top,engine-views,final-engine,layout,$(ENGINE_LIB_SS) $(ENGINE_LIB_FF) $(ENGINE_LIB_TT) $(ENGINE_LEF))
+$(call ci_step,ci-top,place-top,engine-views,layout,$(TOP_DIR)/3_place.odb)
+$(call ci_step,ci-top,early-top,place-top,checks)
+$(call ci_step,ci-top,final-top,place-top,layout,$(TOP_DIR)/6_final.odb)
+$(call ci_step,ci-top,check-floorplan-top,final-top,layout)
+$(call ci_step,ci-top,slack-top,final-top,checks)
+$(call ci_step,ci-top,route-check-top,final-top,checks)
+$(call ci_step,ci-top,equiv-top,final-top,checks)
 
 clean-top:
 	rm -rf $(TOP_DIR)

@@ -28,8 +28,10 @@ CI_TARGETS := ci-engine
 CI_DIR := $(BUILD)/ci
 CI_PRODUCTS :=
 
-# shares of the CI machine's 15 cores: layouts at PNR_THREADS, the top's bench with its mutants and coverage, checks
-CI_CORES_layout := 0-5
+# cores of each share on the 15-core CI machine: the top's bench with its mutants and coverage, and the checks keep
+# to cores 6 to 14, while the layouts, held to PNR_THREADS, may take any core, so that they can move off a core that
+# other work holds
+CI_CORES_layout := 0-14
 CI_CORES_bench := 6-10
 CI_CORES_checks := 11-14
 

@@ -18,7 +18,8 @@ proc spare_master {name flavour} {
     return $master
 }
 
-# register centres of a unit, split into equal strips along its longer side, one point for each strip
+# register centres of a unit, split into strips of equal length along its longer side, one point for each strip at
+# the median of its registers; strips of equal length keep a cluster in reach of the unit's sparse ends too
 proc spare_points {pattern count} {
     set block [ord::get_db_block]
     set points {}
@@ -34,11 +35,24 @@ proc spare_points {pattern count} {
     set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
     set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set points [lsort -integer -index $axis $points]
+    set values [expr {$axis ? $ys : $xs}]
+    set low [lindex $values 0]
+    set length [expr {max(1, [lindex $values end] - $low)}]
+    set strips {}
+    foreach point $points {
+        set strip [expr {min($count - 1, int(($count * ([lindex $point $axis] - $low)) / $length))}]
+        dict lappend strips $strip $point
+    }
     set centres {}
     for {set strip 0} {$strip < $count} {incr strip} {
-        set members [lrange $points [expr {$strip * [llength $points] / $count}] \
-            [expr {($strip + 1) * [llength $points] / $count - 1}]]
+        if {[dict exists $strips $strip]} {
+            set members [dict get $strips $strip]
+        } else {
+            # a strip with no register takes the register nearest its middle
+            set middle [expr {$low + ($strip + 0.5) * $length / $count}]
+            set members [list [lindex [lsort -real -index 1 [lmap point $points {
+                list $point [expr {abs([lindex $point $axis] - $middle)}] }]] 0 0]]
+        }
         set middle [expr {[llength $members] / 2}]
         lappend centres [list \
             [lindex [lsort -integer [lmap point $members { lindex $point 0 }]] $middle] \
@@ -163,7 +177,8 @@ proc insert_spares {clusters mix flops flavour tie_fanout enable_port} {
     global_connect
 
     # Repair would size, buffer or remove a gate that drives nothing, and the tree's repair would size the clock
-    # gates up. The flops stay free, since the tree builder stops on a sink that it may not touch.
+    # gates up, which took a spare engine 0.3 mW more. The flops stay free, since the tree builder stops on a sink
+    # that it may not touch; the tree balances them through their gate like any gated register.
     foreach inst $untouchable {
         $inst setDoNotTouch 1
     }
@@ -172,105 +187,4 @@ proc insert_spares {clusters mix flops flavour tie_fanout enable_port} {
     }
     puts "spares: $total cells in [llength $clusters] groups of clusters"
     return $total
-}
-
-# The spare clock gates join the tree after it is built, so that the tree is built as it would be without them.
-# Each is driven from the nearest net of its clock's ungated tree that the edge reaches between lead plus window and
-# lead before the registers' mean, which puts its flops within the registers' spread, and it keeps its smallest size.
-proc detach_spare_gates {} {
-    set detached {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match spare_*_clock_gate [$inst getName]]} continue
-        set term [$inst findITerm CLK]
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getBTermCount] == 0} {
-            error "spares: [$inst getName] is not on a clock port"
-        }
-        lappend detached [list $inst [[lindex [$net getBTerms] 0] getName]]
-        $inst setDoNotTouch 0
-        $term disconnect
-    }
-    puts "spares: [llength $detached] clock gates taken off the clock nets"
-    return $detached
-}
-
-# the clock port at the root of a tree net, or "" behind a clock gate
-proc tree_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {[$net getBTermCount] > 0} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver [$term getInst]
-            }
-        }
-        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
-            return ""
-        }
-        set net ""
-        foreach term [$driver getITerms] {
-            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-                set net [$term getNet]
-            }
-        }
-        if {$net eq ""} {
-            return ""
-        }
-    }
-    return ""
-}
-
-proc attach_spare_gates {detached lead window} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    estimate_parasitics -placement
-    set corner [[lindex [sta::scenes] 0] name]
-
-    # feeds of each clock: tree nets reached early enough, by the place of their driver
-    set feeds {}
-    foreach clock [lsort -unique [lmap entry $detached { lindex $entry 1 }]] {
-        set target [expr {[::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] $corner]] - $lead}]
-        set latest ""
-        set found {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" || [$net getBTermCount] > 0 || [tree_root $net] ne $clock} continue
-            foreach term [$net getITerms] {
-                if {![$term isOutputSignal]} continue
-                set arrival [clock_arrival_at [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
-                if {$arrival eq ""} continue
-                if {$arrival <= $target && $arrival >= $target - $window} {
-                    dict set found $net [term_center $term]
-                }
-                if {$latest eq "" || $arrival > [lindex $latest 1]} {
-                    set latest [list $net $arrival [term_center $term]]
-                }
-            }
-        }
-        if {![dict size $found]} {
-            dict set found [lindex $latest 0] [lindex $latest 2]
-        }
-        dict set feeds $clock $found
-        puts [format "spares: %s gates aimed at %.1f ps, %d nets early enough" $clock $target [dict size $found]]
-    }
-
-    foreach entry $detached {
-        lassign $entry inst clock
-        lassign [inst_center $inst] x y
-        set parent ""
-        set distance 1e30
-        dict for {net place} [dict get $feeds $clock] {
-            lassign $place fx fy
-            set d [expr {abs($fx - $x) + abs($fy - $y)}]
-            if {$d < $distance} {
-                set distance $d
-                set parent $net
-            }
-        }
-        [$inst findITerm CLK] connect $parent
-        $inst setDoNotTouch 1
-        puts [format "spares: %s from %s, whose driver is %.1f um away" [$inst getName] [$parent getName] \
-            [expr {$distance / double($dbu)}]]
-    }
 }

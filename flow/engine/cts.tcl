@@ -2,8 +2,6 @@ source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/flavours.tcl
 source flow/common/clock.tcl
-source flow/common/scan.tcl
-source flow/common/spares.tcl
 source flow/engine/settings.tcl
 source flow/engine/settings_route.tcl
 read_stage $::env(OUT_DIR)/3_place.odb $::env(SDC)
@@ -24,14 +22,12 @@ foreach region [$block getRegions] {
 # half of that, so the tree would be built for far more wire delay than it gets.
 set_wire_rc -clock -layer $clock_layer
 set macro_clocks [detach_macro_clocks clk]
-set spare_gates [detach_spare_gates]
 set tree_options {}
 run_hook TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$tree_options
 set ::clock_tree_built 1
 attach_macro_clocks $macro_clocks clk $clock_macro_buffer $clock_macro_lead $clock_macro_window
-attach_spare_gates $spare_gates $spare_gate_lead $spare_gate_window
 detailed_placement
 
 # port budgets follow the tree

@@ -1,8 +1,6 @@
 source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/clock.tcl
-source flow/common/scan.tcl
-source flow/common/spares.tcl
 source flow/common/flavours.tcl
 source flow/top/settings.tcl
 source flow/top/settings_route.tcl
@@ -15,7 +13,6 @@ run_hook LONG_NETS
 # The trees are built on the upper layers, whose resistance is far below the platform's estimate for clock wires.
 set_wire_rc -clock -layer $clock_layer
 set engine_clocks [detach_macro_clocks clk]
-set spare_gates [detach_spare_gates]
 set tree_options {}
 run_hook TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -25,7 +22,6 @@ set ::clock_tree_built 1
 # engine trunk, then the top's tree level with the engine registers
 set centres [build_engine_trunk clk $engine_clocks $clock_trunk_buffer]
 level_with_engines clk $::env(ENGINE_LIB_SS) $centres $clock_delay_buffer $clock_engine_allowance
-attach_spare_gates $spare_gates $spare_gate_lead $spare_gate_window
 detailed_placement
 set_dont_touch [get_cells {clk_trunk_* clk_delay_*}]
 

@@ -46,15 +46,12 @@ set spare_clusters {
     {ring u_ring_ctrl.* 1 ring_clk u_ring_reset.second_stage*}
 }
 set spare_mix {
-    INVx1 7 BUFx2 4 HB1xp67 4 NAND2x1 5 NOR2x1 5 AOI21x1 3 OAI21x1 3 AOI22x1 3 OAI22x1 3 AO22x1 2
+    INVx1 7 BUFx2 4 HB1xp67 2 HB4xp67 2 NAND2x1 5 NOR2x1 5 AOI21x1 3 OAI21x1 3 AOI22x1 3 OAI22x1 3 AO22x1 2
     XOR2x1 3 XNOR2x1 2 TIEHIx1 2 TIELOx1 2
 }
 set spare_flops 6
 set spare_flavour R
 set spare_tie_fanout 26
-# a spare clock gate hangs on a tree net reached this much before the registers' mean, within the window
-set spare_gate_lead 20
-set spare_gate_window 15
 
 # placement
 set port_column_width 12.0

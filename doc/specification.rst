@@ -783,8 +783,9 @@ Spare cells
 Both levels carry clusters of spare cells, so that a change of function after tapeout can be made in the metal and
 via layers alone. A cluster stands beside the registers of a unit that a late fix would most likely touch. It is
 placed by a query on the registers of that unit after global placement (``flow/common/spares.tcl``): the unit's
-registers are split into equal strips along its longer side, and each strip's median point takes one cluster. The
-detailed placer then legalizes the cluster's cells into the free sites around that point.
+extent along its longer side is cut into strips of equal length, and each strip's median register point takes one
+cluster, so that a cluster also stands near the sparse ends of a unit. The detailed placer then legalizes the
+cluster's cells into the free sites around that point.
 
 .. list-table:: Clusters
    :header-rows: 1
@@ -846,9 +847,10 @@ threshold cell (RVT), which leaks least, at the smallest size that the flow's re
    * - ``INVx1``
      - 7
      - inversions, select of a mux
-   * - ``BUFx2``, ``HB1xp67``
-     - 4, 4
-     - a new long wire, hold on a new short path (``HB1xp67`` is the hold cell of the engine's repair)
+   * - ``BUFx2``, ``HB1xp67``, ``HB4xp67``
+     - 4, 2, 2
+     - a new long wire, hold on a new short path (``HB1xp67`` gives about a ``BUFx2``'s delay, ``HB4xp67`` about
+       2.5 times it at FF, for the 50 ps that a memory input needs)
    * - ``NAND2x1``, ``NOR2x1``
      - 5, 5
      - conditions
@@ -881,18 +883,26 @@ a cluster, in the SAD array, which no cluster serves; the farthest of the top li
 Ties, clocking and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every input of a spare gate, the data input of each spare flop and the clock gate's enable are tied low by the
-cluster's own tie cells, and every output is left open, so a spare switches nothing. The gates and tie cells are under
-``dont_touch`` from their insertion, which keeps repair from sizing, buffering or removing them, and keeps the top's
-last stage from giving their tie loads tie cells of their own. A metal fix clears it on the cells that it uses.
+Every input of a spare gate and the data input of each spare flop are tied low by the cluster's own tie cells, and
+every output is left open, so a spare switches nothing. A tie cell for a fix drives a net of its own with no load,
+since a cell with no connection at all reads as added once a fix connects it. The gates, the clock gate and the tie
+cells are under ``dont_touch`` from their insertion, which keeps repair from sizing, buffering or removing them,
+keeps the tree from sizing the clock gate up, and keeps the top's last stage from giving their tie loads tie cells of
+their own. A metal fix clears it on the cells that it uses.
 
 The clock tree keeps the sinks that it was built with, so a spare flop must be clocked from the start. An idle flop on
-a free-running clock costs about 1.2 uW at the typical corner, which over the block's 438 spare flops (48 an engine,
-54 at the top) would come to about 0.5 mW, more than the whole power margin of release 1.1 (0.34 mW). Each cluster's six flops therefore hang on a clock gate of their own, whose enable is
-tied low and whose test enable is ``scan_en``. The clock gate is the only sink that the tree gains for a cluster, and
-in functional mode the flops see no edge. The flops join the scan chains by location like every other flop, with their
-data tied, so a spare flop that a fix uses is already on a chain; a fix that uses one moves the clock gate's enable
-from its tie cell to a tie-high (or to the fix's own enable) and changes no cell, place or sink of the tree.
+a free-running clock costs about 1.2 uW at the typical corner, which over the block's 2,000 or so spare flops would
+Each cluster's six flops therefore hang on a clock gate of their own (``ICGx1``, RVT), whose test enable is
+``scan_en`` and whose enable is the active-high reset of the cluster's clock domain, the inverted output of the reset
+register nearest the cluster (``rst_n_q`` in the engine, ``unit_rst_n`` and the ring's reset synchronizer at the top).
+The flops then load their tied data during reset and see no edge after it. An enable tied low would be a constant
+to the timer, which then gives the flops no clock in either mode: sign-off's constrained check failed on the 8 scan
+inputs that follow the clusters in both modes (run S1). The tree builder balances the flops through their gate like
+any gated register, with the gate held at its smallest size. The flops join the scan chains by location like every
+other flop, with their data tied, so a spare flop that a fix uses is already on a chain. A fix that uses one moves the
+clock gate's enable from the reset to its own condition, or for a free-running register to the reset's true sense
+through a spare inverter, and changes no cell, place or sink of the tree. The enable must stay a live net: with an
+enable held at 1 the timer passes no rising edge through the gate.
 
 The spares added 48 flops to the engine's 12 chains (longest 897, limit 1,000) and 54 to the top's (longest XX, limit
 4,000), and the hold repair of shift mode put XX hold cells on their links (``spare_scan_link`` in ``make
@@ -911,7 +921,7 @@ Equivalence and sign-off
 
 The RTL has no spare cells, so the equivalence check of each level takes as its reference the netlist written right
 after the spares are inserted (``3_spares.v``: the synthesized netlist with its flops swapped for scan flops and the
-spare cells), in which every register of the layout has its match. The rtl check compares the layout with the RTL,
+spare cells, taps left out), in which every register of the layout has its match. The rtl check compares the layout with the RTL,
 and the spare flops are its only unmatched points, which rest on its random runs. Sign-off's structure check needs no
 entry for the spares' open outputs and tied inputs.
 
@@ -1042,9 +1052,10 @@ Two netlist edits give the new function.
      - new timing paths
      - registers left constant
    * - rewire ``base_cost_q`` from ``head_base_sad_q`` past the vector cost
-     - an inverter for each of the 15 bits (every register drives QN alone) and most likely a hold cell each, about
-       150 cells of one cluster
-     - 15 register-to-register paths at FF and SS
+     - an inverter for each of the 80 register pairs (16 bits for each of the five shapes; every register drives QN
+       alone), against 7 inverters in a cluster and 28 in the four cost clusters; hold is met without a cell (at
+       least +20.4 ps at FF on the pairs measured)
+     - 80 register-to-register paths at FF and SS
      - 13
    * - read the base token's predicted vector as zero at the loads of its predictor fields
      - tie-high cells only
@@ -1053,15 +1064,16 @@ Two netlist edits give the new function.
 
 The second is taken. The predicted vector of the base token is the predictor's ``mv2_x`` and ``mv2_y`` fields, bits
 32 to 47 of each of the two slot registers of ``u_cand_seq.predictor_q``, 32 registers. Their QN outputs feed the
-token's vector offset in ``u_cost_track`` and, on the scan chains, the next flop's scan input. Every functional load
-(69 pins in the base of release 1.2) moves to a tie-high net, since a register that holds zero drives QN high; the
-loads on the scan path, the next flop's SI and the hold cells ahead of it, stay. The offset, the distance and the
-vector cost of the base token are then zero, and its cost is its SAD. The registers still load the predictor and keep
-their places on the chains, so no register is left constant and scan is unchanged. The RTL patch
+token's vector offset in ``u_cost_track``, the registers' own hold muxes and, on the scan chains, the next flop's
+scan input. Every load in the cost logic (41 pins) moves to a tie-high net, since a register that holds zero drives
+QN high. The loads on the scan path (the next flop's SI and the buffers, hold cells and inverters ahead of it) and the
+hold muxes, whose output returns to the register's own data input, stay. The offset, the distance and the vector
+cost of the base token are then zero, and its cost is its SAD. The registers still load and hold the predictor and
+keep their places on the chains, so no register is left constant and scan is unchanged. The RTL patch
 (``eco/metal/rtl.patch``) has the same form: the token's predicted vector is zero in ``cost_track``.
 
-The tie-high cells are the spare ones of the four cost clusters, each load taking the nearest that has fewer than 12
-loads; the edit used 6 of them (run M1).
+Each load takes the nearest spare tie-high cell with fewer than 12 loads; the edit uses 4 of them, in the cost
+clusters (run M1).
 
 The stage
 ~~~~~~~~~
@@ -1069,20 +1081,25 @@ The stage
 ``make metal-engine`` applies the patches of ``eco/metal`` (RTL, reference model and bench) to a copy of the sources,
 and runs ``eco/metal/eco.tcl`` on the base's routed engine: the edit, then incremental global routing and detailed
 routing of the nets whose pins changed. Every other net is held under ``dont_touch`` while the router runs, since the
-router otherwise moves sound wires to make way. The layout is extracted and its views are written each corner in a
-session of its own, as the base's. ``make check-metal`` compares the two layouts and views: cells, nets rewired,
-layers touched, spare cells used, the wires of the nets on the engine's pins, and every timing table of the views at
-the base's table points at SS, TT and FF (within 0.5 ps).
+router otherwise moves sound wires to make way, and the state that the stage found is restored after it. The layout
+is extracted and its views are written each corner in a session of its own, as the base's. ``make check-metal``
+compares the two layouts and views: cells, nets rewired, layers touched, spare cells used, the wires of the nets on
+the engine's pins and of the clock tree, and every timing table of the views at the base's table points at SS, TT and
+FF. A table may differ by 1 ps (half the top's least sign-off margin on an engine pin in release 1.1) or 1% of its
+value, since the rerouted nets' neighbours see other couplings. Other nets may be moved by the router where it must
+(one in run M1).
 
 Proof
 ~~~~~
 
 A resynthesis of the patched RTL would drop the 32 predictor registers that nothing reads any more, and an unmatched
 register is an undecided point of the equivalence check. The revision's reference netlist is therefore the base's
-reference netlist with the same edit (``eco/metal/synth.tcl``), in which every register of the layout has its match,
-and the equivalence check against it is strict. The rtl check compares the layout with the patched RTL, the patched
-bench runs on the RTL and on the layout's netlist, and the equivalence proof of the flow (``make equiv-metal``)
-compares the layout with the patched RTL.
+reference netlist with the same edit (``eco/metal/synth.tcl``, with the scan inputs that only the layout stitches
+tied low), in which every register of the layout has its match. Sign-off's equivalence check and the flow's own proof
+(``make equiv-metal``, register by register) compare the layout with it. The function of the edit rests on sign-off's
+rtl check of the layout against the patched RTL, the patched bench on the RTL and the gate-level runs on the layout's
+netlist. A proof of the layout against the patched RTL found no relation between the registers within its budget,
+with hints from a synthesis of the patched RTL (run M1), and is not part of the sign-off.
 
 The patched bench adds the test ``base_vector``: macroblocks on spatial layers 1 and 2 with the base candidate and
 both windows enabled, non-zero base vectors and lambdas from 8 to 96, in which the two functions choose different

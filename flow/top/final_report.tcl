@@ -10,6 +10,8 @@ read_stage $::env(OUT_DIR)/6_final.odb $::env(SDC)
 foreach corner [lmap scene [sta::scenes] {$scene name}] {
     read_spef -corner $corner $::env(OUT_DIR)/6_final.spef
 }
+# port budgets against the extracted tree, as in flow/top/hold_eco.tcl
+read_sdc $::env(SDC)
 run_hook REPORT
 report_stage 6_final
 report_routing $::env(OUT_DIR)/6_final.rpt $::env(OUT_DIR)/6_final_drc.rpt

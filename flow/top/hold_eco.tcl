@@ -15,6 +15,10 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 foreach corner [lmap scene [sta::scenes] {$scene name}] {
     read_spef -corner $corner $::env(OUT_DIR)/6_final.spef
 }
+# The port delays stand against the register clocked nearest the mean, which the constraints pick from the
+# timing at hand. Read before the extraction, they took a register that sign-off does not take, and the repairs
+# then held the predictor inputs 4 ps off sign-off's hold, so the constraints are read again on the extraction.
+read_sdc $::env(SDC)
 lassign [split $routing_layers -] lowest highest
 
 # The layout tool propagates the tie cells' constants and leaves their nets untimed, so the buffers that the design
@@ -71,7 +75,10 @@ remove_fillers
 global_route -start_incremental
 tie_each_load
 repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin $final_hold_margin
+# A hold buffer on a predictor input costs two and a half times its FF delay at SS, so with setup guarded the
+# repair left some of them 5 ps short of hold with 20 ps of setup to spare. Hold may take setup here, and the
+# setup repair after it wins it back.
+repair_timing -hold -hold_margin $final_hold_margin -allow_setup_violations {*}$final_hold_options
 repair_timing -setup -setup_margin 2
 legalize_changed $start_cells
 route_changed $start_nets $lowest $highest $::env(OUT_DIR)/6_final_hold_drc.rpt

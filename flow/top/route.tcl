@@ -28,6 +28,14 @@ if {[cap_flavour SL L $fast_flavour_share]} {
     estimate_parasitics -global_routing
     repair_timing -setup
 }
+
+# hold on the clock tree stage's estimate
+# The global routes put long stretches of the top's tree on M2 and M4, where the router lays them on M6 and M7,
+# so on them the top's registers are clocked about 35 ps late at FF while the engine trunk is not. Hold repair
+# there padded every path from the engines by that much. The placement estimate with the tree's own layer reads
+# the gap between the two trees as routing leaves it, within about 1 ps on average.
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -21,6 +21,8 @@ set clock_cluster_diameter 60
 # sign-off's extraction, with 4 ps hold -5.8 ps; with 7 ps their hold has room and the last repairs on sign-off's
 # extraction take their setup (run T14).
 set hold_margin 7
+# options of the layout tool's own for the last hold repair, which its load hook may set
+set final_hold_options {}
 
 # routing
 # Capacity held back from the global router for the detailed one: more on the lower layers, which give the pins

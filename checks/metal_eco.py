@@ -56,7 +56,7 @@ def read_def(path):
 
 def wiring_layers(wiring):
     layers = set(re.findall(r"\b(M\d+)\b", wiring))
-    layers |= {f"V{via}" for via in re.findall(r"\bV(\d+)\w*", wiring)}
+    layers |= set(re.findall(r"\b(VIA\d+)\w*", wiring))
     return layers
 
 
@@ -188,7 +188,8 @@ if unexplained:
 touched = set()
 for name in set(rewired) | set(rerouted):
     touched |= wiring_layers(base_nets.get(name, (None, ""))[1]) | wiring_layers(metal_nets[name][1])
-print(f"layers touched: {' '.join(sorted(touched, key=lambda layer: (layer[0], int(layer[1:]))))}")
+order = sorted(touched, key=lambda layer: (layer[0], int(re.sub(r"\D", "", layer))))
+print(f"layers touched: {' '.join(order)}")
 
 # the boundary
 boundary = sorted(name for name in set(rewired) | set(rerouted) if name in base_pins or name in metal_pins)

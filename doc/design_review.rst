@@ -356,8 +356,10 @@ sign-off were not among the layouts' reports then; they ran in C3.
        and the final stage's margin. The earlier aim makes that hold easier, and the final stage added 575 hold buffers
        in all; every engine-to-top end has at least +34.1 ps of hold at FF.
      - low
-     - The statement is withdrawn and the cause stays open in the specification.
-     - ``make cell-classes``, run T15
+     - The statement is withdrawn. The cause was found in release 1.2 (run T16): the route stage repaired hold on
+       global routes, which read the top's tree 34 ps late at FF, and the last repair padded ends that already met its
+       margin. Both are fixed in the flow.
+     - ``make cell-classes``, runs T15 and T16
    * - 39
      - The boundary figures and the aim into the engines in the specification were those of release 1.0 and of the
        trial layouts of run T13 (15 ps aim, +35.3 and +29.0 ps).
@@ -396,3 +398,193 @@ sign-off were not among the layouts' reports then; they ran in C3.
      - low
      - Open: lift the case analysis for a design repair in the final stage, as the routed repair does.
      - sign-off ``electrical``
+
+Review of the spare cells and the metal revision
+------------------------------------------------
+
+The plan of the sections on spare cells and on the metal revision in the specification was worked through on the
+first engine of run S1 and its metal revision (run M1), with the top's placement of the same build for the top's
+figures, before the flow was changed in answer.
+The cases were a new flop in the cost stage, hold on a rewired register path at FF, the layers below the metal, the
+spares' cost in clock and power, and the edit, the proof, the sign-off variants and the make rules. Timing came
+from sessions of the layout tool and of the open timer on copies of those layouts at SS and FF, with the extracted
+parasitics of run S1. The sign-off command ran only its equiv, rtl, frozen and goals checks on copies. Not checked:
+the top's timing and power with spares, the ECO revision with spares, sign-off's timing of a gate whose enable is tied
+high, the gate enable taken from the reset (case 45), ``make equiv-metal`` and the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 45
+     - A cluster's clock gate has its enable tied low, and sign-off's timer then gives the gate's output no clock in
+       either mode. The clock does not reach the spare flops even in shift mode, where ``scan_en`` is held at 1.
+       Sign-off's constrained check fails in both modes on the 8 scan inputs that follow a cluster
+       (``u_cost_track.head_q[10]`` and 7 more). The scan links into, between and out of the spare flops are untimed at
+       sign-off. The layout tool times them in shift mode (+21.6 and +13.9 ps of hold at FF on ``spare_cost0``) and adds
+       no hold cell, so ``spare_scan_link`` is 0, not a count to be filled in.
+     - high
+     - The gate's enable is the active-high reset of the domain, the inverted output of the nearest reset register,
+       which also clocks the tied data in during reset (``flow/common/spares.tcl``). Sign-off's constrained check
+       passes on the engine (run S1). The engine's single ``rst_n_q`` register drives all 8 gates; their gating checks
+       are in sign-off's slack check, which passes.
+     - sign-off ``constrained`` and ``slack`` (shift), ``make cell-classes``, run S1
+   * - 46
+     - A late flop in ``u_cost_track`` takes a spare flop of the nearest cost cluster (registers of the unit lie at most
+       46.3 um from one), and the plan moves the gate's enable to a tie-high. The open timer then clocks the cluster's
+       flops but finds no path from or to them, since a gate with its enable held at 1 passes no rising edge. The layout
+       tool times them. The rest holds: the gate is a leaf sink, the spare flop is clocked within 4 ps of the
+       neighbouring cost registers at SS and FF, it stays on its chain, and an edit of that kind (enable to
+       ``spare_cost0_tiehi_0``, data from ``head_q[8]``) passes sign-off's frozen items.
+     - medium
+     - The specification says that a fix takes the gate's enable from a live net: its own condition, or the reset's
+       true sense through a spare inverter for a plain pipeline register, and never a tie cell. Not checked: whether
+       sign-off times the flops with a tie-high enable.
+     - sign-off ``slack`` and ``constrained`` of the fix, ``frozen``
+   * - 47
+     - The rtl check pairs registers by name, and a spare flop keeps its own, so the new register of a fix stays
+       unmatched and rests on random runs. The reference netlist comes from the same edit script as the layout, so equiv
+       proves the routing of the edit and nothing about the edit itself. The proof of the function is
+       ``make equiv-metal``, which copies the base synthesis's stages as hints for the patched RTL. It has not run.
+     - medium
+     - Against the patched RTL the checker found no relation within its budget, with the base's hints and with hints
+       from a synthesis of the patched RTL (run M1). The specification now names what proves what: ``make
+       equiv-metal`` and sign-off's equiv prove the layout against the reference netlist register by register, and the
+       function of the edit rests on sign-off's rtl check, the patched bench and the gate-level runs. The weakness that
+       the edit itself is proved only by simulation stays open.
+     - ``make equiv-metal``, bench ``base_vector``
+   * - 48
+     - The specification gives the rejected rewire of ``base_cost_q`` as 15 paths, about 150 cells of one cluster and 13
+       constant registers. The netlist has 80 register pairs, 16 bits for each of the five shapes. A direct connection
+       of each pair, with no cell and no wire, meets hold at FF by at least +20.4 ps on the 72 pairs measured (bits 14
+       and 15 of the quadrants, which hold zero, were left out), so no hold cell is needed. The count that binds is 80
+       inverters, against 7 in a cluster and 28 in the four cost clusters.
+     - low
+     - The specification's table gives these counts. The choice of the tie-high edit stands.
+     - layout tool session at FF on run S1
+   * - 49
+     - ``HB1xp67`` gives 13 to 15 ps at FF, about a ``BUFx2`` (14 to 17 ps), so the 8 delay cells of a cluster give
+       about 110 ps between them. Register paths need no hold cell (case 48, and one register-to-register hold buffer in
+       all of the engine). A fix on a memory input needs about 50 ps at every corner, since the base put 828 hold
+       buffers ahead of memory inputs. That takes all the delay cells of a cluster for one pin. The memory inputs are
+       driven from ``u_cand_seq``, whose registers lie up to 125.6 um from the unit's two clusters (case 50).
+     - medium
+     - Two of the four ``HB1xp67`` in each cluster became ``HB4xp67`` (35 to 38 ps at FF).
+     - ``make cell-classes`` (mix), a fix rehearsed on a memory input
+   * - 50
+     - The strips hold equal numbers of registers, not equal lengths, so clusters gather where registers are dense. In
+       the engine the SAD array (6,026 registers) lies at a median of 40.7 um and at most 97.7 um from a cluster. The
+       port registers (360) lie at a median of 49.6 um and up to 69.2 um away. ``u_cand_seq`` registers lie up to
+       125.6 um from the unit's own clusters. At the top the farthest register lies 195.2 um from a cluster
+       (``u_fill_bcast.bus[2][176]``), which gives the figure still marked XX. One in ten lies more than 114.2 um away,
+       and the three broadcast clusters stand at x = 90, 117 and 467 um of 1,039 um. A gate 100 um away adds about
+       200 um of wire to the path that it joins.
+     - medium
+     - Clusters now stand on strips of equal length of their unit, which spreads the top's broadcast clusters along
+       the spine. The SAD array and the port registers have no cluster of their own, and the specification gives the
+       farthest register's distance. Open: reach by unit in ``make cell-classes``.
+     - ``make cell-classes``, runs S1 and a top placement
+   * - 51
+     - The edit takes every load of the 32 predictor registers that is not on a scan path as functional. 28 of the 69
+       pins it moves are the ``OAI22x1`` gates that feed each register's own data input while no predictor is written.
+       The registers therefore load a constant in every cycle without a predictor write, which contradicts the
+       specification ("the registers still load the predictor"). The ports are unaffected, and equiv and rtl both pass,
+       since nothing functional reads the registers any more. The tie nets still carry 28 needless loads, the farthest
+       57 um from its tie, and the scan contents of those registers after capture differ from the base's.
+     - medium
+     - The edit leaves every load whose gate feeds the register's own data input, so 41 pins move, and the
+       specification describes that.
+     - sign-off ``equiv`` and ``rtl`` of the metal revision, ``make check-metal``
+   * - 52
+     - ``scan_only`` follows buffers and hold cells only. In run S1, 230 of the 10,762 scan links pass through inverter
+       pairs. A predictor register whose link passed through such a pair would have its inverter taken as functional and
+       tied, which cuts its chain. A buffer whose net reaches a port also counts as functional. Neither happens in run
+       M1.
+     - medium
+     - The scan-only test follows buffers, hold cells and inverters. The scan shift simulation on the changed netlist,
+       which ``make check-own-metal`` runs, covers the result.
+     - ``make check-own-metal`` (``check-scan-engine``)
+   * - 53
+     - Below the metal nothing changed: the component (278,750 with fill and taps), pin, special net, via and rule
+       sections of the two DEFs are byte for byte the same. The nets differ in 38 with changed pins and 39 with new
+       wires, and no net on a pin or in the clock tree moved. ``net3374`` (a repair buffer's output in the vector logic)
+       was held by ``dont_touch`` and was still routed again on M2 to M4. The check fails only on nets on the block's
+       pins, so a moved clock wire would pass it, as it would pass sign-off's clock tree item (cells, places, sinks).
+       ``eco.tcl`` also clears ``dont_touch`` on every net at its end, the spare tie nets included. The check lists no
+       via layer, since its pattern misses ``VIA12`` names.
+     - medium
+     - The specification says that other nets may move where the router must. ``make check-metal`` fails on any moved
+       net of the clock tree and lists the others, and ``eco.tcl`` restores the ``dont_touch`` state that it found.
+       Open: the via names of the layer list.
+     - ``make check-metal``, ``make check-metal-bad``, run M1
+   * - 54
+     - Each tie-high drives up to 12 loads, taken greedily in load order, and its nets run 31 to 62 um. The ``TIEHIx1``
+       view has no arc and no capacitance limit, so sign-off's electrical check passes such a net without judging it, as
+       it passes the 26-load tie-lows of the base. The top's own rule gives each tie load its own cell beside it, so
+       that no constant net is long. The code searches all 16 spare tie-highs, while the specification names those of
+       the cost clusters.
+     - low
+     - With case 51's fix, 41 loads on 4 tie-highs of the cost clusters (run M1); the specification says that each
+       load takes the nearest spare tie-high with room.
+     - ``make check-metal`` (tie reach), run M1
+   * - 55
+     - The flow resized the spare clock gates: the engine has 6 ``ICGx6p67DC`` and 2 ``ICGx5p33DC`` in SLVT, and the top
+       9 ``ICGx8DC`` in SLVT. An ``ICGx6p67DC`` has 6.4 fF on its clock pin, against 2.2 fF for ``ICGx1`` RVT. The count
+       is 73 gates (8 in each engine and 9 at the top), not 81, which is the number of the engine's own gates. From the
+       same synthesized netlist and flow as release 1.1, the spare engine's tree is one stage deeper (5 to 6 stages from
+       the clock pin, now 6 to 7). Insertion at SS rose from a mean of 189.8 to 206.3 ps, and at FF from 113.2 to
+       123.9 ps, with the same spread. Sign-off's power table reads the engine 0.317 mW higher, 0.301 mW of it in the
+       clock buffers (662 of them, against 679), and the spare cells 13.3 uW. Eight engines add about 2.5 mW, against
+       the spares' budget of 0.1 mW and the 0.34 mW margin under 620 mW.
+     - high
+     - The gates are held at ``ICGx1`` RVT by ``dont_touch`` and balanced through by the tree. Taking them off for the
+       tree and joining them to a leaf afterwards gave a nine-level tree of 980 buffers; with the same placement and
+       the gates balanced through, seven levels and 676 (run S1). The engine's tree is still deeper than release 1.1's
+       (mean insertion 224.1 against 189.8 ps at SS), which makes its memories' clocks later and their inputs need more
+       hold cells; that cause is open. Power is measured by the whole runs.
+     - sign-off ``power`` and ``clocks``, top ``goals`` (620 mW), ``make check-flat-timing``, runs C3 and S1
+   * - 56
+     - Run S1's whole sign-off read the old reference netlist, which has no spares, so equiv left the last flop of each
+       cluster undecided. With the committed variants (``3_spares.v``), equiv proves all 10,762 registers of the base
+       and of the metal revision, and rtl rests only the 8 spare flops on random runs. The top's placement in the same
+       build wrote no ``3_spares.v``, and ``tools/top.mk`` does not name it as a product of the place stage, so a top
+       sign-off on that build has no reference.
+     - low
+     - ``tools/top.mk`` names ``3_spares.v`` beside ``3_place.v``, taps are left out of it, and the top's place stage
+       ran again before its sign-off.
+     - sign-off ``equiv`` of each level
+   * - 57
+     - Sign-off's frozen check counts a spare cell that gains its first connection as added. The metal revision reads
+       ``cells_added`` = 6 (its tie-highs, with ``nets_rerouted`` = 39), so the goal ``cells_added`` at most 0 fails
+       while every frozen item passes. A fix that uses one more tie-high reads 1.
+     - high
+     - Each spare tie cell for a fix drives a net of its own from its insertion, so it is connected in the base and
+       no cell reads as added; the goal stays at 0.
+     - sign-off ``frozen`` and ``goals`` of ``me_engine_metal``
+   * - 58
+     - In the ECO revision's metal variant the frozen table starts from the revision's own layout, so the 4% goals and
+       the frozen clock tree read 0 against itself, and that variant shows none of the ECO's limits. The top's metal
+       variant compares its layout with the same file, which cannot fail.
+     - medium
+     - Kept as it is: each top revision's metal variant holds its own routed top unchanged, as the release asks, and
+       the ECO's limits against the base are shown by its base variant.
+     - sign-off ``frozen`` and ``goals`` of ``me_top_eco_metal``
+   * - 59
+     - ``make signoff`` does not run ``signoff-metal``, nor ``make handoff`` ``handoff-metal``, although the metal
+       revision is an ECO. ``runs/signoff.csv`` holds no row for ``me_engine_metal``, ``me_top_metal`` or
+       ``me_top_eco_metal``, so their record checks have nothing to compare.
+     - medium
+     - ``make signoff`` and ``make handoff`` include the metal revision. Open: its first clean run is to be
+       recorded.
+     - ``make signoff``, sign-off ``record``
+   * - 60
+     - The metal revision changes what is seen at the ports (predictor bits 47:32 are not read, and the base candidate
+       costs its SAD), but the interface reference describes only the base.
+     - low
+     - The interface reference gives the metal revision's cost rule beside the base's.
+     - bench ``base_vector``

@@ -519,8 +519,8 @@ high, the gate enable taken from the reset (case 45), ``make equiv-metal`` and t
        via layer, since its pattern misses ``VIA12`` names.
      - medium
      - The specification says that other nets may move where the router must. ``make check-metal`` fails on any moved
-       net of the clock tree and lists the others, and ``eco.tcl`` restores the ``dont_touch`` state that it found.
-       Open: the via names of the layer list.
+       net of the clock tree and lists the others, ``eco.tcl`` restores the ``dont_touch`` state that it found, and the
+       via layers are read.
      - ``make check-metal``, ``make check-metal-bad``, run M1
    * - 54
      - Each tie-high drives up to 12 loads, taken greedily in load order, and its nets run 31 to 62 um. The ``TIEHIx1``

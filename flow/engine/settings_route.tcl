@@ -8,10 +8,12 @@ set clock_macro_lead 30
 set clock_macro_window 15
 set clock_skew_aim 20
 set clock_cluster_size 24
-# Clusters of up to 24 registers within 40 um: with 30 um the tree needed 736 leaf buffers and eight levels on the
-# placement of the table aim, 213 to 231 ps at SS; with 40 um it has 679 buffers and registers at 183 to 198 ps
-# (run E7).
-set clock_cluster_diameter 40
+# Clusters of up to 24 registers within 50 um: with 30 um the tree needed 736 leaf buffers and eight levels on the
+# placement of the table aim, 213 to 231 ps at SS; with 40 um it had 679 buffers and six levels (run E7), but it
+# stood on the edge between six and seven, and any change of the placement, 96 spare cells among them, took it to
+# seven levels and 218 to 257 ps at the clock tree stage. With 50 um the same placement gives 631 buffers and 208 to
+# 225 ps (run S1).
+set clock_cluster_diameter 50
 set hold_margin 5
 
 # routing

@@ -3,9 +3,11 @@
 # about 10 ps better than these parasitics do and misses the slope of the routed tree (run T14), so their last misses
 # show only here. Each tie cell's load gets a tie cell of its own, then setup, hold under the margin below, and
 # setup again are repaired; new and resized cells are legalized with every other cell locked, the nets whose pins
-# changed are routed again, and the rows are filled again. The clock network stays as it is.
+# changed are routed again, SLVT cells with room go back to LVT, and the rows are filled again. The clock network
+# stays as it is.
 source flow/common/load.tcl
 source flow/common/report.tcl
+source flow/common/flavours.tcl
 source flow/top/settings.tcl
 source flow/top/settings_route.tcl
 source eco/layout.tcl
@@ -82,6 +84,14 @@ repair_timing -hold -hold_margin $final_hold_margin -allow_setup_violations {*}$
 repair_timing -setup -setup_margin 2
 legalize_changed $start_cells
 route_changed $start_nets $lowest $highest $::env(OUT_DIR)/6_final_hold_drc.rpt
+
+# SLVT cells whose paths have room go back to LVT, which leaks about a tenth as much and takes less internal power,
+# with no new placement or wire (run T16). The setup margin stands 10 ps over the repairs' aim, which already reads
+# 1% more delay than sign-off, and the slew ceiling keeps a tenth of the libraries' 320 ps limit in hand.
+set flavour_setup_margin 10
+set flavour_slew_ceiling 288
+recover_flavour SL L $flavour_setup_margin $final_hold_margin $flavour_slew_ceiling [clocked_cells $clock_nets] \
+    $::env(OUT_DIR)/6_final_flavours.txt
 
 # the netlist leaves the fill cells out
 write_verilog $::env(OUT_DIR)/6_final.v

@@ -11,10 +11,6 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 # needs none and reads +7 ps hold at FF on those paths (run T14).
 set clock_engine_allowance 5
 set clock_skew_aim 20
-# After routing, leaf nets of the top's tree come up to the time by which this share of its registers is clocked on
-# sign-off's extraction, in steps of the delay buffer's delay at SS beside a clock buffer's input (run T14).
-set clock_even_share 0.5
-set clock_even_step 16
 set clock_cluster_size 48
 set clock_cluster_diameter 60
 # Hold margin of the top's repairs. With 3 ps the predictor inputs read setup +11.8 ps and hold -3.2 ps on

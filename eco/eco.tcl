@@ -19,6 +19,11 @@ set_dont_touch $clock_cells
 set_dont_touch $clock_nets
 puts "eco: [llength $clock_cells] clock cells and [llength $clock_nets] clock nets held"
 
+# No register may be sized, swapped or moved, and the repairs keep the logic as it is: the frozen check compares
+# both with the base. On the recovered base the repairs had resized 14 registers, two of them also moved, and the
+# leaf clock nets of the moved ones were routed again (run C3).
+set registers [hold_registers]
+
 # result pins
 set start_cells [cell_places]
 set start_nets [net_terms]
@@ -43,7 +48,7 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
 # The nets that repair changes are timed on estimates until they are routed, which read about a picosecond
 # faster than their extraction here, so setup is repaired with a margin that leaves sign-off some picoseconds.
 set eco_setup_margin 6
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 
 # The output ports must also meet their budgets in flat timing, which counts them from the mean arrival over every
 # register, the engines' included, and gives no credit for the clock path that a launching top register shares with
@@ -75,13 +80,15 @@ dict for {port budget} $output_budgets {
     set_output_delay {*}$flat_arrival -max [expr {$budget + $eco_flat_allowance}] [get_ports $port]
 }
 puts "eco: [dict size $output_budgets] output budgets on clk repaired with $eco_flat_allowance ps for flat timing"
-repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
+repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off -skip_pin_swap -skip_gate_cloning
 dict for {port budget} $output_budgets {
     set_output_delay {*}$flat_arrival -max $budget [get_ports $port]
 }
-# Hold is repaired only where it fails. With the flow's margin, hold repair buffered predictor inputs that the
-# rerouted result nets had taken just under it, and cost their setup 11 ps.
-repair_timing -hold -hold_margin -0.01
+# Hold is repaired by the hold hook only at the ends that miss it, each to a small margin. With the flow's margin,
+# hold repair buffered predictor inputs that the rerouted result nets had taken just under it, and cost their
+# setup 11 ps; at a margin of 0 it padded 294 ends that met it narrowly (run X4).
+set eco_hold_margin 1
+run_hook HOLD
 
 # Release 1.0 repaired the predictor inputs' hold once more here with an allowance of 7 ps on their budgets, since
 # the session then read them about 6 ps better at FF than sign-off did (run C1). This session now reads the base
@@ -89,6 +96,7 @@ repair_timing -hold -hold_margin -0.01
 # predictor inputs, run T15), so that difference is gone. On the recovered base that round shrank the predictor
 # inputs' port buffers for hold and took their setup to -18.9 ps at SS (run T15), so it is left out.
 legalize_changed $start_cells
+restore_status $registers
 route_changed $start_nets $lowest $highest $::env(OUT_DIR)/6_final_route_drc.rpt
 check_antennas -report_file $::env(OUT_DIR)/6_final_antenna.rpt
 

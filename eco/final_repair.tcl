@@ -3,7 +3,8 @@
 # pins, which reads the west of the top later than sign-off's does (run T14); on the recovered base the fill inputs,
 # whose registers stand in the west, then read 2 to 5 ps short of setup at SS (run X4). Setup is repaired here, hold
 # only where it fails, and setup again; new and resized cells are legalized with every other cell locked, the nets
-# whose pins changed are routed again, and the rows are filled again. The clock network stays as it is.
+# whose pins changed are routed again, and the rows are filled again. The clock network, the registers and the
+# logic stay as they are, as in eco/eco.tcl.
 source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/top/settings.tcl
@@ -20,6 +21,7 @@ lassign [split $routing_layers -] lowest highest
 lassign [clock_network {clk ring_clk}] clock_nets clock_cells
 set_dont_touch $clock_cells
 set_dont_touch $clock_nets
+set registers [hold_registers]
 
 # The setup margin covers the resized cells' nets until they are extracted again.
 set eco_final_setup_margin 2
@@ -27,10 +29,12 @@ set start_cells [cell_places]
 set start_nets [net_terms]
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_final_setup_margin -copy_registers off
-repair_timing -hold -hold_margin -0.01
-repair_timing -setup -setup_margin $eco_final_setup_margin -copy_registers off
+set eco_hold_margin 1
+repair_timing -setup -setup_margin $eco_final_setup_margin -copy_registers off -skip_pin_swap -skip_gate_cloning
+run_hook HOLD
+repair_timing -setup -setup_margin $eco_final_setup_margin -copy_registers off -skip_pin_swap -skip_gate_cloning
 legalize_changed $start_cells
+restore_status $registers
 route_changed $start_nets $lowest $highest $::env(OUT_DIR)/6_final_repair_drc.rpt
 check_antennas -report_file $::env(OUT_DIR)/6_final_antenna.rpt
 

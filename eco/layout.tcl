@@ -76,6 +76,23 @@ proc lock_unchanged {start} {
     return $held
 }
 
+# Registers keep their master and place: each is held from repairs and locked against legalization. Returns each
+# one's status before.
+proc hold_registers {} {
+    set held {}
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential]} continue
+        lappend held $inst [$inst getPlacementStatus]
+        lappend names [$inst getName]
+        $inst setPlacementStatus LOCKED
+    }
+    set_dont_touch $names
+    puts "eco: [llength $names] registers held"
+    return $held
+}
+
 proc restore_status {held} {
     foreach {inst status} $held {
         $inst setPlacementStatus $status

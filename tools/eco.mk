@@ -12,7 +12,7 @@ ECO_SDC := constraints/me_top_eco_func.sdc
 ECO_SDC_FILES := constraints/me_top_eco_func.sdc constraints/me_top_eco_shift.sdc constraints/me_top_eco_ports.sdc
 ECO_CONFIG := signoff/$(ECO).toml
 ECO_SCRIPTS := eco/eco.tcl eco/final_repair.tcl eco/layout.tcl eco/pins.tcl eco/final_report.tcl flow/top/extract.tcl
-ECO_HOOKS := tools/top/setup.tcl tools/pnr_setup.tcl tools/top/report.tcl
+ECO_HOOKS := tools/top/eco_setup.tcl tools/top/eco_hold.tcl tools/top/setup.tcl tools/pnr_setup.tcl tools/top/report.tcl
 ECO_DISTURBANCE_LIMIT_PCT := 4
 
 # The ECO reads the base revision's routed database and its extracted wires, and times both corners with the
@@ -20,7 +20,7 @@ ECO_DISTURBANCE_LIMIT_PCT := 4
 eco_env = OUT_DIR=$(ECO_DIR) BASE_DIR=$(ECO_BASE_DIR) \
   LIBS='$(SS_LIBS) $(ECO_ENGINE_VIEWS)/me_engine_ss.lib' FAST_LIBS='$(FF_LIBS) $(ECO_ENGINE_VIEWS)/me_engine_ff.lib' \
   CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(ECO_ENGINE_VIEWS)/me_engine.lef' DONT_USE='$(TOP_PNR_DONT_USE)' \
-  FLOW_HOOK_LOAD=tools/top/setup.tcl
+  FLOW_HOOK_LOAD=tools/top/eco_setup.tcl FLOW_HOOK_HOLD=tools/top/eco_hold.tcl
 
 $(ECO_DIR)/eco.hash: $(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.spef $(ECO_SDC_FILES) $(ECO_SCRIPTS) \
   $(ECO_ENGINE_VIEWS)/me_engine_ss.lib $(ECO_ENGINE_VIEWS)/me_engine_ff.lib $(ECO_ENGINE_VIEWS)/me_engine.lef \

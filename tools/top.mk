@@ -77,7 +77,7 @@ $(TOP_DIR)/route.hash: $(TOP_DIR)/4_cts.odb $(TOP_SDC_FILES) flow/top/route.tcl 
   $(PNR_INPUTS) $(TOP_LATE_HOOKS) FORCE
 	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE) $(notdir $(FF_LIBS)))
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/5_2_route.odb $(TOP_SDC_FILES) flow/top/final.tcl flow/top/hold_eco.tcl flow/top/even_eco.tcl eco/layout.tcl flow/top/final_report.tcl flow/top/extract.tcl tools/top/report.tcl \
+$(TOP_DIR)/final.hash: $(TOP_DIR)/5_2_route.odb $(TOP_SDC_FILES) flow/top/final.tcl flow/top/hold_eco.tcl flow/top/even_eco.tcl flow/top/even.tcl eco/layout.tcl flow/top/final_report.tcl flow/top/extract.tcl tools/top/report.tcl \
   flow/top/clock.tcl $(TOP_LATE_FLOW) \
   $(PNR_INPUTS) $(TOP_LATE_HOOKS) FORCE
 	$(call top_stamp_recipe,$(PNR_SETTINGS) $(TOP_PNR_DONT_USE) $(notdir $(FF_LIBS)))

@@ -876,9 +876,10 @@ threshold cell (RVT), which leaks least, at the smallest size that the flow's re
      - 4
      - tie-off of the cluster's inputs, at most 26 inputs each
 
-A cluster holds 59 cells. The engine's 8 clusters hold 472 cells, 1.04% of its 45,452 placed cells of the function,
-and the top's 9 hold 531, 1.0% of its own (run S1). The farthest register of the engine lies 98.3 um (Manhattan) from
-a cluster, in the SAD array, which no cluster serves; the farthest of the top lies XX um from one.
+A cluster holds 59 cells. The engine's 8 clusters hold 472 cells, 1.04% of its 45,376 placed cells of the function
+(run S1), and the top's 9 hold 531, 1.2% of its own (run T17). The farthest register of the engine lies 101.3 um
+(Manhattan) from a cluster, in the SAD array, which no cluster serves, and the farthest of the top 157.8 um, in the
+result merge (run T17).
 
 Ties, clocking and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -904,25 +905,26 @@ clock gate's enable from the reset to its own condition, or for a free-running r
 through a spare inverter, and changes no cell, place or sink of the tree. The enable must stay a live net: with an
 enable held at 1 the timer passes no rising edge through the gate.
 
-The spares added 48 flops to the engine's 12 chains (longest 897, limit 1,000) and 54 to the top's (longest XX, limit
-4,000), and the hold repair of shift mode put XX hold cells on their links (``spare_scan_link`` in ``make
-cell-classes``).
+The spares added 48 flops to the engine's 12 chains (longest 897, limit 1,000) and 54 to the top's chains, and the
+hold repair of shift mode put no hold cell on the engine's links and one on the top's (``spare_scan_link`` in ``make
+cell-classes``, runs S1 and T17).
 
 Power budget
 ~~~~~~~~~~~~
 
-The spares may cost at most 0.1 mW of the block's power at the typical corner on the workload, which is their share of
-the margin that the recovery below leaves. Their leakage is that of about 4,300 RVT cells (a few pW each at the typical
-corner), and their switching is that of 81 clock gate clock pins with the tree branches that reach them. Measured
-(run S1): XX.
+The spares may cost at most 0.1 mW of the block's power at the typical corner on the workload. Their leakage is that
+of about 4,300 RVT cells (a few pW each at the typical corner), and their switching is that of 73 clock gates' clock
+pins (8 an engine, 9 at the top), whose gates close after reset. Sign-off's power table reads 9.2 uW for an engine's
+spares, 5.1 uW of it in the clock gates and 0.05 uW of leakage (run S1), about 0.08 mW for the block. The recovery
+that pays for them and for the spares' effect on the engine's clock tree is in the records S1 and T17.
 
 Equivalence and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL has no spare cells, so the equivalence check of each level takes as its reference the netlist written right
 after the spares are inserted (``3_spares.v``: the synthesized netlist with its flops swapped for scan flops and the
-spare cells, taps left out), in which every register of the layout has its match. The rtl check compares the layout with the RTL,
-and the spare flops are its only unmatched points, which rest on its random runs. Sign-off's structure check needs no
+spare cells, taps left out), in which every register of the layout has its match. The rtl check compares the layout
+with the RTL. Sign-off's structure check needs no
 entry for the spares' open outputs and tied inputs.
 
 RTL freeze

@@ -54,11 +54,37 @@ the tree has seven levels and 676 buffers. The committed flow balances them thro
      - 6
      - 204.2 to 215.5 ps
 
-The tree of the engine with spares is one level deeper than release 1.1's, with the same sinks and about the same
-number of buffers, so its registers are clocked 34 ps later at SS (mean 224.1 against 189.8 ps). The memories,
-whose clocks hang on tree nets that the edge reaches 30 ps before the registers' mean, then find their feeds farther
-away and are clocked 21.7 ps after the registers' mean against 11.7 ps in release 1.1, and their inputs need 449 more
-hold cells. Why the spares' perturbation of the placement deepens the tree was not found.
+The tree of the engine with spares had one level more than release 1.1's, so its registers were clocked 34 ps later
+at SS (mean 224.1 against 189.8 ps), the memories found their feeds farther away (21.7 ps after the registers' mean
+against 11.7 ps), and their inputs needed 449 more hold cells. Builds of the same flow showed the cause: with no
+spares the tree is release 1.1's exactly (670 buffers, six levels, 204.2 to 215.5 ps), and with spares but no
+flops, or with 96 spare cells alone, it has seven levels (218 to 237 ps). At clusters of 40 um the tree stood on the
+edge between six and seven levels, and any change of the placement tipped it. With clusters of 50 um the same
+placement gives 631 buffers and 207.8 to 225.2 ps at the clock tree stage, and the flow now uses 50 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree at the clock tree stage
+     - buffers
+     - levels
+     - latency (SS)
+   * - release 1.1's placement, 40 um
+     - 670
+     - 6
+     - 204.2 to 215.5 ps
+   * - spare placement, 40 um
+     - 676
+     - 7
+     - 240.7 to 256.8 ps
+   * - spare placement, 45 um / clusters of 28
+     - 643 / 617
+     - 7 / 7
+     - 229.8 to 246.1 / 229.9 to 245.0 ps
+   * - spare placement, 50 um (committed)
+     - 631
+     - 7
+     - 207.8 to 225.2 ps
 
 The last engine
 ---------------
@@ -74,32 +100,22 @@ Clusters stand on strips of equal length of their unit, with two ``HB1xp67`` and
      - release 1.2 (S1)
    * - placed cells of the function
      - 45,548
-     - 46,179
+     - 45,376
    * - spare cells
      - 0
      - 472
    * - hold buffers (to memory inputs, scan links, spare scan links)
      - 2,723 (812, 1,741, 0)
-     - 3,301 (1,261, 1,849, 1)
+     - 2,582 (716, 1,732, 0)
    * - clock tree cells
      - 679
-     - 685
+     - 640
    * - farthest register from a cluster
      -
-     - 102.0 um (SAD array)
+     - 101.3 um (SAD array)
 
-The whole sign-off (``make signoff-engine``) passed every check but two:
-
-::
-
-    FAIL  goals        1 of 2 items passed
-            fail placed_cells: 46651 (at most 46072)
-    FAIL  record       18 of 19 items passed
-            fail synth_cells: 41981, recorded as 38664 (within 773)
-
-The record holds release 1.1's figures, and the reference netlist now holds the spares and the floorplan stage's
-scan inverters, so the record is written again by the release run. The goal is the engine's share of the block's
-420,000 cells of the function plus its 472 spares; the block's total is judged with the top's (run T16).
+``make signoff-engine SIGNOFF_FLAGS=--record`` gave ``SIGNOFF PASS me_engine: 28 passed`` and wrote the engine's rows
+of ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -107,18 +123,24 @@ scan inverters, so the record is written again by the release run. The goal is t
    * - figure (sign-off)
      - release 1.1 (C3)
      - release 1.2 (S1)
+   * - placed cells (spares included), goal
+     - 45,548, at most 45,600
+     - 45,848, at most 46,072
    * - setup SS, hold FF
      - +14.1 ps, +9.7 ps
-     - +16.9 ps, +8.2 ps
+     - +11.0 ps, +8.8 ps
+   * - clock insertion, skew
+     - 0.190 ns, 15.3 ps
+     - 0.194 ns, 22.3 ps
    * - power at TT on the workload
-     - 74.12 mW
-     - 74.26 mW (clock 4.46 mW, leakage 1.23 mW)
-   * - static drop
-     - 0.34%
-     - 0.38%
+     - 74.12 mW (clock 4.32)
+     - 73.87 mW (clock 4.14, leakage 1.23)
    * - spare cells' own power
      -
-     - 9.2 uW, 5.1 of it in the 8 clock gates and 0.05 uW of leakage (12.5 uW with the gates sized up)
+     - 9.2 uW, 5.1 of it in the 8 clock gates, 0.05 uW of leakage
+   * - static drop
+     - 0.34%
+     - 0.32%
 
-Not done: the cause of the deeper tree, and a build of this flow without spares to separate the spares' effect from
-the placement's chaos.
+Not done: the engine's tree is still one level deeper than release 1.1's, and its register spread is 23.3 ps at SS
+against 15.3 ps.

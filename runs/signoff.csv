@@ -4,18 +4,35 @@ me_engine,bench_measure_from_ns,1159.2
 me_engine,bench_measure_to_ns,1958.9
 me_engine,bench_row_change_cycles,482
 me_engine,bench_scores_per_32_cycles,96
-me_engine,cell_area_um2,7746.72
+me_engine,cell_area_um2,7793.87
 me_engine,core_area_um2,21070.1
 me_engine,die_area_um2,21403.9
 me_engine,excepted_endpoints,0
 me_engine,exceptions,4
-me_engine,hold_slack_ns,0.009705
+me_engine,hold_slack_ns,0.008803
 me_engine,period_ns,0.714
-me_engine,power_mw,74.1145
-me_engine,setup_slack_ns,0.014087
-me_engine,synth_cells,38664
-me_engine,timed_endpoints,44698
-me_engine,wire_length_um,351761
+me_engine,power_mw,73.87
+me_engine,setup_slack_ns,0.011012
+me_engine,synth_cells,41981
+me_engine,timed_endpoints,44810
+me_engine,wire_length_um,350711
+me_engine_metal,bench_cycles,4132
+me_engine_metal,bench_measure_from_ns,1159.2
+me_engine_metal,bench_measure_to_ns,1958.9
+me_engine_metal,bench_row_change_cycles,482
+me_engine_metal,bench_scores_per_32_cycles,96
+me_engine_metal,cell_area_um2,7793.87
+me_engine_metal,core_area_um2,21070.1
+me_engine_metal,die_area_um2,21403.9
+me_engine_metal,excepted_endpoints,0
+me_engine_metal,exceptions,4
+me_engine_metal,hold_slack_ns,0.008774
+me_engine_metal,period_ns,0.714
+me_engine_metal,power_mw,73.8707
+me_engine_metal,setup_slack_ns,0.011009
+me_engine_metal,synth_cells,41983
+me_engine_metal,timed_endpoints,44810
+me_engine_metal,wire_length_um,350828
 me_top,bench_cycles,4132
 me_top,bench_measure_from_ns,1159.2
 me_top,bench_measure_to_ns,1958.9

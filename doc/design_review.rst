@@ -328,29 +328,31 @@ sign-off were not among the layouts' reports then; they ran in C3.
        moved, so four leaf clock nets lose their wires and are routed again (+1.0% to +7.4% of capacitance). No clock
        cell changes, but the leaf nets' loads do, and the project's disturbance check compares loads by name only.
      - medium
-     - Open. Sign-off's frozen check of the clock tree judges it; the fix would hold every register by
-       ``set_dont_touch`` in both ECO repair scripts.
-     - ECO sign-off ``frozen``, run C3
+     - Fixed: both ECO repair scripts hold every register by ``set_dont_touch`` and lock its place, and restore its
+       status after legalizing. On C3's base the ECO resizes and moves no register (run X5).
+     - ECO sign-off ``frozen``, ``make check-eco-disturbance``, run X5
    * - 35
      - The ECO's hold repair runs at a margin of -0.01 ps, so an end between -0.01 and 0 ps counts as met, and no
        repair follows the last extraction. The ECO ends at +0.84 ps hold at FF against the base's +1.48 ps.
      - medium
-     - Open. The negative margin stops the repair padding ends that it finds narrowly met, which took the fill inputs'
-       setup (run X4); a repair of missed ends alone at a small positive margin would serve both.
-     - ECO final report, ECO sign-off ``slack``, run C3
+     - Fixed: the ECO repairs only the ends that miss hold, each to +1 ps, and pads none that meet it (run X5).
+     - ECO final report, ECO sign-off ``slack``, run X5
    * - 36
      - Neither ECO repair script keeps the repair from rebuilding logic, which the frozen logic check forbids. It did
        not happen on the new base.
      - medium
-     - Open: keep logic in both scripts.
-     - ECO sign-off ``frozen``, ``make equiv-eco``, run C3
+     - Fixed: both scripts repair setup without pin swaps or gate copies, and the ECO's load hook keeps the logic
+       for every step (run X5).
+     - ECO sign-off ``frozen``, run X5
    * - 37
      - The final stage's leaf balance is made once and not timed again: 15 of its 49 leaves land more than 8 ps past
        the target, 18 leaves stay more than 8 ps early, and a slope of about 6 ps remains. It sets both ends of the
        top's 24.9 ps spread against the tree's 20 ps bound.
      - medium
-     - The specification states it. Open: time the tree after each round and take back a buffer that overshoots.
-     - final report clock summary, ``make check-flat-timing``, run C3
+     - Fixed: the balance runs in rounds, times the tree after each on the same extraction, takes back a buffer
+       that leaves its leaf farther from the target and tries a faster one; on C3's routed top the spread is 19.0 ps
+       (run T16).
+     - final report clock summary, sign-off ``clocks``, run T16
    * - 38
      - The specification put the 2,182 more hold buffers behind engine outputs down to the earlier aim into the engines
        and the final stage's margin. The earlier aim makes that hold easier, and the final stage added 575 hold buffers
@@ -396,8 +398,9 @@ sign-off were not among the layouts' reports then; they ran in C3.
      - The final stage and the ECO leave ``scan_en`` and ``test_mode`` under case analysis, so their slews are sized only
        in the routed repair. Sign-off reads 306.9 ps on ``u_engine3/test_mode`` against 320 ps.
      - low
-     - Open: lift the case analysis for a design repair in the final stage, as the routed repair does.
-     - sign-off ``electrical``
+     - Fixed: the final stage lifts the case analysis for a design repair with a 20% slew margin; on C3's routed top
+       ``u_engine3/test_mode`` reads 192.6 ps (run T16).
+     - sign-off ``electrical``, run T16
 
 Review of the spare cells and the metal revision
 ------------------------------------------------
@@ -588,3 +591,19 @@ high, the gate enable taken from the reset (case 45), ``make equiv-metal`` and t
      - low
      - The interface reference gives the metal revision's cost rule beside the base's.
      - bench ``base_vector``
+   * - 61
+     - The timed balance raises the mean of the top's registers by 0.8 ps at SS. Sign-off counts the predictor inputs'
+       budget from a register near that mean, which comes 0.9 ps later at FF, while the final stage's own reading of
+       those ports moves 2 ps earlier, so its last hold repair pads them by about 4 ps that sign-off does not need:
+       sign-off reads +4.9 ps hold and +0.01 ps setup on them (release 1.1: +2.0 and +3.6 ps).
+     - medium
+     - Open. The final stage should read the ports' reference as sign-off picks it before its last repairs.
+     - sign-off ``slack``, run T16
+   * - 62
+     - Moving the engine's SLVT cells with room to LVT saves 0.155 mW an engine, but changes the engine's timing views
+       (its minimum period by 5 ps, five input arcs by 0.12 ps) although no cell on a port path moves, because the views
+       count switching neighbours by their timing windows. The top is then placed anew; on one such top the engine
+       pins spread over 23.9 ps and flat timing missed by 27.9 ps on output ports, with 121.8 ps of skew.
+     - medium
+     - Open. The engine keeps its cells in this release; the swap goes in with a release that closes the top again.
+     - run E8

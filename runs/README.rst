@@ -339,3 +339,69 @@ first column.
      - 0
      - 45,548 and 52,236
      - block 416,620 cells, 619.66 mW; flat skew 105.9 ps
+   * - T16 (``t16_top_final_stage_rounds.rst``)
+     - ``me_top``
+     - C3's routed top through a final stage with a timed leaf balance, the test nets repaired and SLVT cells moved
+       to LVT; sign-off timing, electrical and power, flat timing
+     - +0.01 (sign-off); +0.4 (flow)
+     - 0
+     - +4.9 (FF, sign-off); +1.4 (FF, flow)
+     - 0
+     - 0
+     - 52,930
+     - spread 19.0 ps at SS (C3 24.9 ps); SLVT 1.4%; top alone 26.82 mW, block 619.74 mW; flat +2.8 ps, skew 103.8 ps
+   * - E8 (``e8_engine_flavour_trial.rst``)
+     - ``me_engine``, ``me_top``
+     - trial: SLVT cells moved to LVT in the engine's final stage, sign-off slack, electrical and power; the top
+       placed anew on the changed views; not kept
+     - +14.1 (sign-off); top +3.4
+     - 0
+     - +9.7 (FF, sign-off); top +4.5
+     - 0
+     - 0
+     - 45,548; top 50,753
+     - engine 73.96 mW (E7 74.12); SLVT 3.8%; the new top misses flat timing by 27.9 ps, skew 121.8 ps
+   * - X5 (``x5_eco_held_registers.rst``)
+     - ``me_top_eco``
+     - the ECO with every register held, the logic kept and hold repaired at missed ends alone, on C3's base and on
+       T16's; sign-off timing and frozen
+     - +3.7 on C3's base, +2.5 on T16's (sign-off)
+     - 0
+     - +1.6, +3.9 (FF, sign-off)
+     - 0
+     - 0
+     - 52,930
+     - 473 cells disturbed (280 resized, 194 moved), no register, limit 2,117
+   * - S1 (``s1_spare_cells.rst``)
+     - ``me_engine``
+     - spare cells in the engine: tied-off clock gates, gates sized by the tree, the tree on the edge of a level, and
+       the committed flow with clusters of 50 um; whole sign-off, recorded
+     - +11.0 (sign-off)
+     - 0
+     - +8.8 (FF, sign-off)
+     - 0
+     - 0
+     - 45,376 and 472 spares
+     - 73.87 mW, spares 9.2 uW; insertion 0.194 ns
+   * - M1 (``m1_metal_engine.rst``)
+     - ``me_engine_metal``
+     - the metal revision of S1's engine: 41 loads on 4 spare tie-highs, only the changed nets routed; check, proof and
+       whole sign-off of the variant ``metal``, recorded
+     - +11.0 (sign-off)
+     - 0
+     - +8.8 (FF, sign-off)
+     - 0
+     - 0
+     - 45,376 and 472 spares, none changed
+     - views within 0.21 ps of the base's; no boundary or clock wire moved
+   * - T17 (``t17_top_spares_hold.rst``)
+     - ``me_top``, ``me_top_eco``
+     - the top of release 1.2 on S1's engine: spare cells, the hold repair mended, T16's final stage; whole sign-off;
+       the pin revision rebuilt on it
+     - -22.9 (SS, sign-off, predictor inputs)
+     - -84.4 (14 ends)
+     - +2.0 (FF, flow)
+     - 0
+     - 0
+     - 44,787 and 531 spares
+     - hold buffers 5,042 (11,545 in C3); pin revision 375 cells disturbed of 1,812

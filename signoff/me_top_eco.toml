@@ -23,25 +23,25 @@ sdc = ["constraints/me_top_eco_func.sdc"]
 name = "shift"
 sdc = ["constraints/me_top_eco_shift.sdc"]
 
-# At most 4% of the 52,236 placed cells of the base revision's top in release 1.1 (run T15, counted by
-# scripts/cell_classes.tcl) may be added, resized or moved, 2,089 cells, and a cell that is both resized and moved
-# counts twice in their sum.
+# At most 4% of the 45,318 instances of the base revision's routed top in release 1.2 (run T17, counted by the
+# project's disturbance check, spare cells included) may be added, resized or moved, 1,812 cells, and a cell that is
+# both resized and moved counts twice in their sum.
 [[goal]]
 figure = "cells_added"
-max = 2089
+max = 1812
 
 [[goal]]
 figure = "cells_resized"
-max = 2089
+max = 1812
 
 [[goal]]
 figure = "cells_moved"
-max = 2089
+max = 1812
 
 [[goal]]
 figure = "cells_disturbed"
 value = "cells_added + cells_resized + cells_moved"
-max = 2089
+max = 1812
 
 # port budgets for the modes that the specification leaves open: the functional ports keep the base revision's
 # shares during shift, and the scan ports, which carry no function in func mode, keep a small share there

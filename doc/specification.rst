@@ -570,6 +570,11 @@ cells. ``scripts/cell_classes.tcl`` sorts the routed cells by class and follows 
 through plain logic to the registers, ports and macro pins that feed it, and forward to the pins that it ends on.
 ``make cell-classes`` runs it on both levels and adds up the block.
 
+Release 1.2 mends the top's hold repair, which padded every path from the engines by the 34 ps that global routes
+read its tree late at FF, and widens the engine's clock clusters to 50 um, where the spares had tipped its tree to a
+seventh level: the block then holds 8 x 45,376 + 44,787 = 407,795 cells of the function, and 4,307 spare cells
+apart (runs S1 and T17).
+
 Release 1.1 takes each class at its cause with the parts below, all in its flow. It places 8 x 45,548 + 52,236 =
 416,620 cells in the block (runs E7 and T15, rebuilt from a clean checkout in run C3), against the target of 420,000.
 
@@ -768,7 +773,8 @@ The ECO runs its own scripts on the new base. Its repair reads the moved result 
 extraction, which left the fill inputs, whose registers stand in the west, 5.4 ps short of setup at SS at the 52%
 budget (run X4). A last repair on sign-off's extraction after fill, as at the base, closes them: the ECO's final
 report reads +2.9 ps setup and +0.8 ps hold (+0.6 ps setup in the mode timing, which aims with the repairs' 1% on
-late data). Its limits follow the new base: 4% of 52,236 cells is 2,089.
+late data). Its limits follow its base: 4% of 52,236 cells, 2,089, in release 1.1, and 4% of 45,318 instances,
+1,812, in release 1.2 (section "Disturbance").
 
 Power
 ~~~~~
@@ -1002,12 +1008,12 @@ The buffer that ``buffer_ports`` put on each result port follows its pin to the 
 Disturbance
 ~~~~~~~~~~~
 
-The base revision's routed top holds 52,236 instances on signal nets besides the eight engines in release 1.1 (run
-T15; 68,107 in release 1.0). Tap, fill and decap cells have no signal pin and are not counted. 4% of it is 2,089
-cells, the most that the ECO may add, resize or move. The clock network runs from ``clk`` and ``ring_clk`` through
+The base revision's routed top holds 45,318 instances on signal nets besides the eight engines in release 1.2, spare
+cells included (run T17; 52,236 in release 1.1 and 68,107 in release 1.0). Tap, fill and decap cells have no signal
+pin and are not counted. 4% of it is 1,812 cells, the most that the ECO may add, resize or move. The clock network runs from ``clk`` and ``ring_clk`` through
 buffers, inverters and clock gates to the clock pins of registers and engines, and none of its 433 cells may change
 master, place or loads. The sign-off configuration holds ``cells_added``, ``cells_resized`` and ``cells_moved`` and
-their sum to 2,089, so a cell that is resized and moved counts twice there. The project's disturbance check counts each cell once against the same limit, and also fails on a new flop
+their sum to 1,812, so a cell that is resized and moved counts twice there. The project's disturbance check counts each cell once against the same limit, and also fails on a new flop
 or a changed clock cell.
 
 The ECO runs in three rounds on the base revision's database and its extracted wires, with the clock network held by

@@ -67,7 +67,21 @@ repairs end with hold met and setup short. The first top of release 1.2, built w
 S1), missed by 27.0 ps; the engine's wider clusters brought that to 21.8 ps. This is the first attempt on this
 target in release 1.2, listed in ``signoff/pending``.
 
-SUMMARY_SIGNOFF
+The whole run passed 27 checks and failed three:
+
+::
+
+    FAIL  slack        38 of 39 items passed
+    FAIL  levels       0 of 1 items passed
+            fail me_engine: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       15 of 20 items passed
+    SIGNOFF FAIL me_top (not signed off): 27 passed; failed: slack, levels, record
+
+The engine's stream was written again after its signed-off run, when a flow file that both levels read changed; its
+components and nets are the same as those that the run judged (compared in the DEF), but the stream differs, so the
+engine's run must be repeated. With the levels check failing, the power goal counted the top alone (26.50 mW); with
+the engines' 73.87 mW each (run S1) the block draws 8 x 73.87 + 26.50 = 617.5 mW, a sum by hand, against 620 mW. The
+record holds release 1.1's figures. All three are listed in ``signoff/pending``.
 
 Not done: a fix of the predictor window (the ports' reference register, or the tree's arrival at the east end), the
 sign-off of the pin revision and of both top revisions with the changed engine on this base, and a clean run.

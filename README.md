@@ -16,6 +16,35 @@ same in release 1.1, whose top drops 1.48% at most (C3).
 
 ## State
 
+Release 1.2 is in work on this branch and is not released: the last release is 1.1 (below). Release 1.2 adds spare
+cells to both levels and a metal-only change of function of the engine, and fixes the top's hold repair, the final
+stage's leaf balance and test-net slew, and the ECO's repairs (specification, sections "Spare cells" and "Metal
+revision"; design review, cases 45 to 62). Its state, from runs in the working tree and not yet from a clean checkout:
+
+- `me_engine` with spare cells: `SIGNOFF PASS` (28 checks, recorded in `runs/signoff.csv`), run S1.
+- `me_engine_metal`, the metal revision (`signoff run signoff/me_engine.toml -D variant=metal`): `SIGNOFF PASS`
+  (29 checks, frozen against the base's routed engine, no cell added, removed, moved or resized, recorded), run M1.
+  `make check-metal` and `make equiv-metal` pass.
+- `me_top` with spare cells: not signed off. Its predictor inputs miss setup at SS by 22.9 ps at sign-off on 14 ends
+  ; its whole sign-off passed 27 checks and failed slack, levels, since the engine's stream was written again after its signed-off run with the same layout, and record, which holds release 1.1's figures; block power by hand 8 x 73.87 + 26.50 = 617.5 mW, listed in `signoff/pending` with its cause (run T17, first attempt).
+- `me_top_eco`, `me_top_metal` and `me_top_eco_metal`: not signed off in this state. The pin revision was rebuilt on
+  the new base (run T17: in its own timing setup -10.5 ps at SS on the base's predictor inputs and hold -0.24 ps at FF; 375 cells disturbed against a limit of 1,812, no flop added, no clock cell changed, proved equal to the base); the top revisions with the changed engine were not run, since their top misses as above.
+- No clean `make signoff` of release 1.2 has run, so no release run either.
+
+Release 1.2 against release 1.1 (runs S1, M1, T17 against C3):
+
+| figure | release 1.1 | release 1.2 so far |
+|---|---|---|
+| placed cells of the function, engine / top | 45,548 / 52,236 | 45,376 / 44,787 |
+| spare cells, engine / top | 0 / 0 | 472 / 531 (block 4,307) |
+| block, function (spares apart) | 416,620 | 407,795 |
+| hold buffers, engine / top (top behind engine outputs) | 2,723 / 11,545 (8,964) | 2,582 / 5,042 (2,798) |
+| engine power at TT on the workload | 74.12 mW | 73.87 mW, spares 9.2 uW |
+| sign-off setup / hold, engine | +14.1 / +9.7 ps | +11.0 / +8.8 ps |
+| sign-off setup, top | +3.6 ps | -22.9 ps on the predictor inputs |
+| engine clock insertion, skew | 0.190 ns, 15.3 ps | 0.194 ns, 22.3 ps |
+| CI | 41 to 44 minutes | steps side by side: 35.7 minutes on a clean clone of f4daf42 beside a whole sign-off of the top, 27.3 minutes on an earlier commit with lighter load |
+
 Release 1.1 is built from the design and flow of commit `12f280f`. Run C3 ran `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout of commit `085a92a`: every level of both revisions passed the sign-off command and every own
 check passed but the ECO revision's flat timing (-3.8 ps on `result_valid`). Commit `12f280f` measures the ECO's
@@ -125,13 +154,16 @@ README's pictures, and the sign-off command `signoff`, which judges every level 
 
 | command | what it does |
 |---|---|
-| `make test` | the CI check: sign-off's lock, design and bench checks at both levels (with coverage and mutants at the top), both levels through detailed routing, the early sign-off of each placed level, the floorplan and scan check, the slack and router checks against `signoff/pending`, and equivalence of the last netlist with the RTL |
+| `make test` | the CI check: sign-off's lock, design and bench checks at both levels (with coverage and mutants at the top), both levels through detailed routing, the early sign-off of each placed level, the floorplan and scan check, the slack and router checks against `signoff/pending`, equivalence of the last netlist with the RTL, and the metal revision's stage, its check and its proof; independent steps run side by side, each on its own share of the cores |
 | `make place-engine`, `make final-top` | one level through a stage; every stage saves its database under `build/LEVEL/` and reruns only when the content of its inputs changes |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, then the sign-off command on `me_engine`, `me_top` and `me_top_eco` and the project's own scripts (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`). The command takes `--release` only in a run without `--record`: release runs go one configuration at a time, as `make signoff-top SIGNOFF_FLAGS="--release --out build/signoff/me_top.release"` (`signoff-engine`, `signoff-eco` likewise) |
+| `make signoff` | every level of every revision from a clean checkout to GDS, then the sign-off command on `me_engine`, `me_top` and `me_top_eco` and on the variant `metal` of each (`-D variant=metal`), and the project's own scripts (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`). The command takes `--release` only in a run without `--record`: release runs go one configuration at a time, as `make signoff-top SIGNOFF_FLAGS="--release --out build/signoff/me_top.release"` (`signoff-engine`, `signoff-eco`, `signoff-metal-engine`, `signoff-metal-top`, `signoff-metal-eco` likewise) |
+| `make metal-engine`, `make check-metal`, `make equiv-metal` | the metal revision of the engine: the change in `eco/metal` made on the base's routed engine with spare cells, wires and vias alone, what it touched against the base (cells, nets, layers, spares used, boundary and clock wires, timing views at every corner), and its proof against its reference netlist |
+| `make check-own-metal`, `make check-own-eco-metal` | the project's own scripts on both top revisions with the changed engine |
+| `make crosstalk` | both routed levels timed with the layout tool's term for switching neighbours, by class of path, as an analysis beside sign-off |
 | `make check-own`, `make check-own-eco`, `make check-own-bad` | the project's own scripts (four-state reset check, scan shift, SLVT share, IR-drop split, flat timing), on the base and on the ECO revision, and each of them on a bad input, where it must fail |
-| `make handoff` | the hand-off views of both levels and of the ECO revision: GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC |
+| `make handoff` | the hand-off views of both levels, of the ECO revision and of the metal revision (the changed engine, and both tops with it): GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC |
 | `make eco-top` | the ECO revision: the scripted stage in `eco/` on the base's routed top, its stream and its timing in each mode |
-| `make cell-classes` | placed cells of both levels by class and hold buffers by the path that they repair, from the routed DEFs, and the block's total |
+| `make cell-classes` | placed cells of both levels by class, spare cells apart, and hold buffers by the path that they repair, from the routed DEFs, the farthest register from a spare cluster, and the block's total |
 
 `.ci/run` installs what the project uses and runs `make test`.
 
@@ -143,11 +175,11 @@ README's pictures, and the sign-off command `signoff`, which judges every level 
 | `model/` | the bit-exact reference model |
 | `tb/` | the top-level testbench, the four-state reset bench and the simulation models of the two SRAM macros |
 | `constraints/` | SDC of each level by mode, and of the ECO revision |
-| `eco/` | the ECO revision's scripted stage on the base's routed top |
+| `eco/` | the ECO revision's scripted stage on the base's routed top; in `eco/metal/`, the metal revision's stage on the routed engine and its patches of the RTL, the reference model and the testbench |
 | `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts of each level |
 | `tools/` | everything specific to the team's tools |
 | `scripts/` | the floorplan check, pictures and the GDS merge |
 | `checks/` | the project's own checks beside the sign-off command |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list; in `signoff/variants/`, what each configuration's base and metal variant read |
 | `designs/` | the engine's design description for sign-off |
 | `runs/` | run table, records and `signoff.csv`, the figures that the sign-off command holds later runs to |

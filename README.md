@@ -21,14 +21,21 @@ cells to both levels and a metal-only change of function of the engine, and fixe
 stage's leaf balance and test-net slew, and the ECO's repairs (specification, sections "Spare cells" and "Metal
 revision"; design review, cases 45 to 62). Its state, from runs in the working tree and not yet from a clean checkout:
 
-- `me_engine` with spare cells: `SIGNOFF PASS` (28 checks, recorded in `runs/signoff.csv`), run S1.
+- `me_engine` with spare cells: `SIGNOFF PASS` (28 checks, recorded in `runs/signoff.csv`), run S1. Its stream was
+  written again afterwards, when a flow file that both levels read changed; the layout is the same, but the run must
+  be repeated on the new stream.
 - `me_engine_metal`, the metal revision (`signoff run signoff/me_engine.toml -D variant=metal`): `SIGNOFF PASS`
   (29 checks, frozen against the base's routed engine, no cell added, removed, moved or resized, recorded), run M1.
   `make check-metal` and `make equiv-metal` pass.
-- `me_top` with spare cells: not signed off. Its predictor inputs miss setup at SS by 22.9 ps at sign-off on 14 ends
-  ; its whole sign-off passed 27 checks and failed slack, levels, since the engine's stream was written again after its signed-off run with the same layout, and record, which holds release 1.1's figures; block power by hand 8 x 73.87 + 26.50 = 617.5 mW, listed in `signoff/pending` with its cause (run T17, first attempt).
-- `me_top_eco`, `me_top_metal` and `me_top_eco_metal`: not signed off in this state. The pin revision was rebuilt on
-  the new base (run T17: in its own timing setup -10.5 ps at SS on the base's predictor inputs and hold -0.24 ps at FF; 375 cells disturbed against a limit of 1,812, no flop added, no clock cell changed, proved equal to the base); the top revisions with the changed engine were not run, since their top misses as above.
+- `me_top` with spare cells: not signed off (run T17). Its predictor inputs miss setup at SS by 22.9 ps at sign-off
+  on 14 ends (first attempt in this release). The whole run passed 27 checks and failed slack, levels (the engine's
+  new stream above) and record (release 1.1's figures), all listed in `signoff/pending`. The block draws
+  8 x 73.87 + 26.50 = 617.5 mW, a sum by hand, against 620 mW.
+- `me_top_eco`: rebuilt on the new base, not signed off (run T17). In its own timing it keeps the base's predictor
+  miss (setup -10.5 ps at SS) and reads hold -0.24 ps at FF; 375 cells disturbed against a limit of 1,812, no flop
+  added, no clock cell changed, and its netlist is proved equal to the base's.
+- `me_top_metal` and `me_top_eco_metal`, both top revisions with the changed engine: not run, since their tops miss
+  as above. Their sign-off variants, views and own checks are in `tools/metal.mk`.
 - No clean `make signoff` of release 1.2 has run, so no release run either.
 
 Release 1.2 against release 1.1 (runs S1, M1, T17 against C3):

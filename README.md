@@ -9,10 +9,10 @@ broadcasts the fill, dispatches batches by credit, merges the returns and holds 
 
 ![me_top routed, engines in two rows around the spine](doc/images/me_top_layout.png)
 
-`me_top` routed (run T15, the base revision of release 1.1, rebuilt in C3), drawn by `make doc-images`, which also
-draws `doc/images/me_engine_layout.png` (E7) and `doc/images/me_top_eco_layout.png` (the ECO revision of X4).
-`doc/images/me_top_ir_vss.png` is the VSS drop map of run T10 at M7, drawn by `scripts/ir_map.tcl`; the grid is the
-same in release 1.1, whose top drops 1.48% at most (C3).
+`me_top` routed (run T17, the base revision of release 1.2 in work, with its spare clusters), drawn by `make
+doc-images`, which also draws `doc/images/me_engine_layout.png` (S1) and `doc/images/me_top_eco_layout.png` (the pin
+revision on T17's base). `doc/images/me_top_ir_vss.png` is the VSS drop map of run T10 at M7, drawn by
+`scripts/ir_map.tcl`; the grid is the same in release 1.2, whose top drops 0.89% at most at sign-off (T17; 1.48% in C3).
 
 ## State
 

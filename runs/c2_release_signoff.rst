@@ -5,7 +5,7 @@ Commit ``2592964`` (the design and flow of T12 and of the ECO of X2) was cloned 
 build folder, and ``make signoff SIGNOFF_FLAGS=--record`` ran there: every level of both revisions from RTL to GDS,
 the sign-off command on ``me_engine``, ``me_top`` and ``me_top_eco``, the ECO equivalence proof and the project's own
 checks. The engine's, the top's and the ECO's routed DEFs came out byte for byte equal to those of the working tree
-(E5, T12, and the ECO on T12). The clone has no ``../shared/lock``, so the command's lock check had nothing to compare
+(E5, T12, and the ECO on T12). The clone has no copy of the locked limits beside it, so the command's lock check had nothing to compare
 there; ``signoff lock`` passes in the working tree (``LOCK PASS``, 0 of 3 locked files missing or changed).
 
 A first try with ``SIGNOFF_FLAGS="--release --record"`` built every layout and then stopped at each whole run: the
@@ -112,7 +112,7 @@ Each passed, with the record check comparing its figures to those of the record 
    SIGNOFF PASS me_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
                 (frozen 3 of 3, goals 6 of 6, record 21 of 21 items passed; 35.1 minutes)
 
-The lock check is not applicable in the clone, which has no ``../shared/lock``; in the working tree ``signoff lock``
+The lock check is not applicable in the clone, which has no copy of the locked limits beside it; in the working tree ``signoff lock``
 passes. ``make handoff`` then built the hand-off views of the engine, the base and the ECO revision in the clone in
 58 s from these layouts (the fast Liberty views carry fast clock-to-output times: ``result_data[0]`` rises 368 ps
 after the clock at FF against 570 ps at SS in the ECO's views).

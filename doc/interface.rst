@@ -357,9 +357,11 @@ performed is answered as done, even if a core reset follows, and that reset then
 Resets
 ------
 
-While ``rst_n`` is low, ``fill_ready``, ``base_ready``, ``pred_ready`` and ``result_valid`` are 0 from the moment that it
-falls, and every macroblock, predictor and partial base-layer block held inside is dropped. The registers return to their
-reset values. After ``rst_n`` rises, these ports may show 1 from the third rising edge of ``clk`` on, and the first cycle in which a ready is 1 accepts a transfer. Window contents are not kept through a core reset. The fetch unit and mode decision must restart at the start of a
+``rst_n`` must stay low across at least two rising edges of ``clk``, so ``clk`` must run while it is low. While ``rst_n``
+is low, ``fill_ready``, ``base_ready``, ``pred_ready`` and ``result_valid`` are 0 from the moment that it falls, and every
+macroblock, predictor and partial base-layer block held inside is dropped. The registers return to their reset values.
+After ``rst_n`` rises, these ports are 0 at the first six rising edges of ``clk``, and a transfer can first happen at the
+seventh. Window contents are not kept through a core reset. The fetch unit and mode decision must restart at the start of a
 macroblock row: the first fill beat is a header of a row's first macroblock, followed by all five strips of both windows, the first base-layer beat is the top
 row of a region, and the first predictor belongs to the first macroblock after reset. The ring keeps running through a core
 reset and answers core register accesses with the error status.

@@ -364,8 +364,12 @@ second, and the engine registers its reset once more, so every engine and every 
 same cycle, three cycles after that synchronizer. A synchronizer at each port side gates that side's ready and valid
 outputs: the west one ``fill_ready`` and ``base_ready``, the east one ``pred_ready`` and ``result_valid``. Its output falls
 as soon as ``rst_n`` does, so no port accepts or offers a transfer in reset. It is released two cycles after ``rst_n``,
-earlier than the logic, but the ready and valid registers behind the gates are held at 0 by their unit's reset, so a port
-stays closed until its logic has left reset.
+earlier than the logic. The ready and valid registers behind the gates are held at 0 by their unit's reset, so a port stays
+closed until its logic has left reset, as long as ``rst_n`` stays low across at least two rising edges of ``clk``
+(interface reference, section "Resets"). The last of the three registers is then low from the first edge after the
+release at the latest, and the units are reset at the second, before the gates open. With a shorter pulse the gates are
+open at the third edge while the registers behind them can still hold their state from before the reset, since the
+units are reset only at that edge or later.
 
 .. list-table::
    :header-rows: 1

@@ -181,10 +181,11 @@ The usual order, which the fetch unit is expected to follow, slides the window b
 * Every odd macroblock sends, after its ``fill_go``, the strip of both windows that the next pair of macroblocks needs, into
   slot ``(b + 4) mod 5``. The next even macroblock then has window base slot ``(b + 1) mod 5``.
 
-A window beat for strip slot ``t`` is accepted only when no earlier macroblock that still has a batch to read uses slot ``t``,
-that is when ``(t - b) mod 5 = 4`` for the window base slot ``b`` of each such macroblock. It can therefore never overwrite
-columns that a macroblock in flight reads. The block does not check that the fetch unit names the right slots.
-``fill_window`` and ``fill_strip`` are ignored on headers and block beats.
+A window beat for strip slot ``t`` is written only when no earlier macroblock that still has a batch to read uses slot ``t``,
+that is when ``(t - b) mod 5 = 4`` for the window base slot ``b`` of each such macroblock. Until then it waits in the
+four-entry input queue, and ``fill_ready`` falls when the queue is full. A beat can therefore never overwrite columns that
+a macroblock in flight reads. The block does not check that the fetch unit names the right slots.
+``fill_window`` and ``fill_strip`` are ignored on headers and block beats, and ``fill_row`` on headers.
 
 Base-layer blocks
 -----------------
@@ -382,7 +383,11 @@ Ordering where requests meet
      - Never in the same cycle. Window beats are accepted in write slots, and in any cycle only while no granted batch is
        outstanding, after which no batch is granted until those beats are written in every engine.
    * - Window beat of macroblock ``n`` against reads of earlier macroblocks
-     - The beat waits on ``fill_ready`` until no earlier macroblock with a batch left to read uses its strip slot.
+     - The beat is taken into the input queue while it has room, and is written only when no earlier macroblock with a
+       batch left to read uses its strip slot. Beats behind it wait with it.
+   * - Base-layer block or predictor against a later macroblock's fill
+     - The base-layer block and the predictor of a macroblock must never wait for a fill beat of a later macroblock,
+       since that beat can wait on ``fill_ready`` until the earlier macroblock has been searched.
    * - Two macroblocks in flight
      - A header transfers only while fewer than two macroblocks are in flight. A macroblock leaves when its result
        transfers. Results keep header order. While two macroblocks are in flight, ``fill_ready`` can fall for a cycle after

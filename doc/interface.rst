@@ -339,21 +339,25 @@ A ring packet is 48 bits, sent with ``ring_in_valid`` or ``ring_out_valid`` on `
    * - 47:46
      - kind: 0 read request, 1 write request, 2 response
    * - 45:44
-     - status of a response: 0 done, 1 error, 2 busy
+     - status of a response: 0 done, 1 error, 2 busy (ignored in a request)
    * - 43:40
      - node; this block is node 5
    * - 39:32
      - register address
    * - 31:0
-     - write data, or read data of a response
+     - write data, or read data of a response (ignored in a read request)
 
 The block passes every packet that is not a request to node 5 on to ``ring_out`` one ring cycle later, unchanged. A
 request to node 5 is taken off the ring, which sends an empty cycle in its place, and its response is sent in the first
-empty cycle after the access completes, with the request's node and address. The block holds one request at a time. A
-request to node 5 that arrives while one is still open is answered at once with the busy status and not performed. The
-data field of a write's response, and of a busy or error response, is 0. If the core is in reset when the request reaches
-the core clock domain, the response has the error status and a write is not performed. A write that the core has
-performed is answered as done, even if a core reset follows, and that reset then returns the register to its reset value.
+empty cycle after the access completes, with the request's node and address. An access completes at most five ring
+cycles plus seven ``clk`` cycles after its request is taken. A request taken less than three ring cycles plus six
+``clk`` cycles after the previous access completed first waits for that access's handshake to end, and then completes at
+most six ring cycles plus thirteen ``clk`` cycles after it is taken (specification, section "Clocks, resets and test").
+The block holds one request at a time. A request to node 5 that arrives while one is still open is answered at once with
+the busy status and not performed. The data field of a write's response, and of a busy or error response, is 0. If the
+core is in reset when the request reaches the core clock domain, the response has the error status and a write is not
+performed. A write that the core has performed is answered as done, even if a core reset follows, and that reset then
+returns the register to its reset value.
 
 Resets
 ------

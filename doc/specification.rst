@@ -358,6 +358,21 @@ Every clock gate (``clock_gate``, around the ASAP7 ICG, test enable on ``scan_en
 gated registers are reset too. In ``test_mode`` every synchronizer holds its output inactive. Signals between the domains
 cross through ``sync_2ff`` wrappers.
 
+A register access crosses from the ring node to ``layer_table`` by a four-phase handshake. The ring raises its request
+one ring cycle after it takes a packet off the ring, once the acknowledge of the previous access has fallen. The core
+sees the request at the second ``clk`` edge after it arrives, copies the request fields at the third, and at the fourth
+performs the access, loads the response's status and data and raises the acknowledge. The ring sees the acknowledge at
+the second ring edge after it arrives, and at the third takes the response, which completes the access, and drops its
+request. The core's acknowledge falls at the third ``clk`` edge after the falling request arrives, and the ring sees it
+fall at the second ring edge after that. Both directions are bounded to one core period by the constraints, no more than
+a ``clk`` cycle, and each synchronizer may take one edge more to resolve. An access therefore completes at most one ring
+cycle, one ``clk`` cycle of wire, five ``clk`` cycles in the core, one ``clk`` cycle of wire and four ring cycles after
+its request is taken, five ring cycles plus seven ``clk`` cycles in all. The previous acknowledge is seen low at most six
+``clk`` cycles plus three ring cycles after the previous access completed, and a new request can be taken two ring
+cycles after that completion at the earliest, so the wait adds at most one ring cycle plus six ``clk`` cycles. Both
+sides hold their fields from before their own handshake edge until the other side has answered it, so the crossing
+works at any ratio of the two clocks.
+
 The core reset has three synchronizers. The one at the middle of the spine resets the logic. Three registers carry its
 output to each engine column and to each hub, and the last of them resets the top logic there. An engine pin takes the
 second, and the engine registers its reset once more, so every engine and every top unit enters and leaves reset in the

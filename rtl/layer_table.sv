@@ -75,7 +75,8 @@ module layer_table
   end
 
   // The handshake registers have no reset, so the ring gets an answer while the core is in reset. The response
-  // registers change only in the cycle before the acknowledge rises.
+  // registers load on the edge that raises the acknowledge and hold until the next request. The ring reads them
+  // only after its synchronizer has seen the acknowledge, and the path is bounded to one core period.
   always_ff @(posedge clk) begin
     request_last <= request_seen;
     access_perform <= access_start;

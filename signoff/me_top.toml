@@ -135,7 +135,7 @@ reason = "the ring holds an access's kind, address and data from before its requ
 [[crossing]]
 scheme = "qualified"
 from = ["u_layer_table.access_error*", "u_layer_table.access_read_data*"]
-reason = "the core sets a response's status and data before its acknowledge rises and holds them until the next request"
+reason = "the ring reads a response's status and data only after its synchronizer has seen the acknowledge, which the core raises on the edge that loads them, and the path is bounded to one core period"
 
 # The share of the block's placed cells, taps and fill apart: the block (eight engines and the top) is held to 420,000
 # cells of the function, of which 45,600 an engine and 55,200 the top, and the spare cells come on top, 472 an engine

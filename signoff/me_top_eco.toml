@@ -156,4 +156,4 @@ reason = "the ring holds an access's kind, address and data from before its requ
 [[crossing]]
 scheme = "qualified"
 from = ["u_layer_table.access_error*", "u_layer_table.access_read_data*"]
-reason = "the core sets a response's status and data before its acknowledge rises and holds them until the next request"
+reason = "the ring reads a response's status and data only after its synchronizer has seen the acknowledge, which the core raises on the edge that loads them, and the path is bounded to one core period"

@@ -163,6 +163,10 @@ run C3; the ECO revision reads the same insertion delay and skew):
      - 105.9 ps (103.4 ps over the flip-flops alone)
      - 120 ps
 
+Either clock may run slower than its period here, at any ratio to the other. ``ring_clk`` may stop while no ring request
+is open, and the core keeps searching with its configuration. While ``clk`` is stopped, a request to node 5 stays open
+until ``clk`` runs again, and later requests to node 5 are answered busy.
+
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through two-flop synchronizers
 inside. They are timed against ``clk`` and ``ring_clk`` by ``set_max_delay`` of one period with no hold check.
 ``rst_n`` must stay low across at least two rising edges of ``clk``, so ``clk`` must run while it is low. No port accepts

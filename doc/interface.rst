@@ -20,7 +20,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 714 ps
+     - core clock, 714 ps or slower
    * - ``rst_n``
      - in
      - 1
@@ -28,7 +28,7 @@ Ports
    * - ``ring_clk``
      - in
      - 1
-     - register ring clock, 20 ns, asynchronous to ``clk``
+     - register ring clock, 20 ns or slower, asynchronous to ``clk`` at any ratio
    * - ``ring_rst_n``
      - in
      - 1

@@ -418,3 +418,9 @@ while the dispatcher has batches to grant. Fill is hidden within a macroblock ro
 At a row change every strip of both windows is reloaded, and scoring stops until the new windows' first four strips are
 written. The predictor of macroblock ``n + 1`` may come up to about 40 cycles after the result of macroblock ``n`` before
 scoring stalls, because each engine holds one finished batch at its cost stage and goes on with the next.
+
+A macroblock has ``b`` window batches, ``(y_last - y_first + 1) (floor((x_last - x_first) / CANDIDATE_COLUMNS) + 1)``
+for each window that its layer entry enables, and none for a range that gives no window candidate. With the result port
+ready, it gives its result at most ``32 ceil(b / 8) + 224`` cycles after the last of its ``fill_go`` beat, base-layer
+block and predictor has transferred and the result ahead of it has transferred. ``result_valid`` is then 1 with its
+result at that rising edge of ``clk`` at the latest (specification, section "Time to a result").

@@ -292,6 +292,54 @@ of one macroblock never wait behind those of the other.
 
 A stage may be split where placed timing needs it, while each level stays within its share.
 
+Time to a result
+~~~~~~~~~~~~~~~~
+
+The interface bounds the time from a macroblock's inputs to its result (interface reference, section "Throughput"). It
+counts from the reference edge, the transfer of the last of the macroblock's ``fill_go`` beat, the last beat of its
+base-layer block where it has one, its predictor and the result ahead of it, to the first edge at which its result can
+transfer. For a macroblock of ``b`` window batches that time is at most ``32 ceil(b / 8) + 224`` cycles, with the result
+port ready. The figure is the sum of the stages' worst cases below, which need not all occur at once, so it is an upper
+bound rather than a typical time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12
+
+   * - stage
+     - cycles
+   * - Go marker sent by ``fill_bcast``, apart from block beats: the release of the result ahead reaches ``fill_bcast``
+       7 cycles after its transfer and frees the strip slots that it read, and up to four window beats follow (three
+       ahead of the ``fill_go`` beat in the input queue, and that beat); or the last base-layer row passes the base row
+       queue and both passes of the upsampler (15 cycles)
+     - 16
+   * - Block beats: ``fill_bcast`` sends at most one every four cycles, and an engine loads a slot only in cycles in
+       which no block word is written. Between the reference edge and the end of the load at most 28 pass, each of
+       which holds back the go marker or the load by four cycles: this macroblock's 8 upsampled beats and up to 4
+       current-block beats still in the input queue, and the next macroblock's 16 block beats
+     - 112
+   * - The block beat sent in the cycle before the go marker still writes in the first two cycles of the load
+     - 2
+   * - Go marker along the fill bus to column 3, through the engine's input register, and the load started
+     - 7
+   * - Load of the current and upsampled base block, one word a cycle
+     - 64
+   * - Last load word through the SAD array's load pipeline, the slot marked loaded and the first batch started, one
+       cycle more where the engine's first item is the base token
+     - 8
+   * - Batches: 32 cycles each, back to back, at most ``ceil(b / 8)`` in any engine
+     - ``32 ceil(b / 8)``
+   * - Last window read to ``result_valid`` (section above), and the edge at which the result can transfer
+     - 15
+
+Nothing else waits in that time. The dispatcher sees the go event 6 cycles after the go marker is sent and grants one
+batch a cycle, so every engine holds two granted batches long before its load ends. A batch start returns a credit, and
+the next batch reaches the engine within 20 cycles, inside a batch's 32. Every engine returns one credit each 32 cycles
+and the dispatcher grants round robin over the engines that hold one, so no engine takes more than ``ceil(b / 8)`` of a
+macroblock's batches. A predictor reaches every engine 7 cycles after its transfer, so with a late predictor the batches
+that have waited at the cost stage leave it 6 cycles apart and the rest follow at 32 cycles each, which takes less time.
+If the macroblock has been searched when the result ahead transfers, its result can transfer two cycles later.
+
 Top units
 ---------
 

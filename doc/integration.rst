@@ -169,7 +169,7 @@ until ``clk`` runs again, and later requests to node 5 are answered busy.
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through two-flop synchronizers
 inside. They are timed against ``clk`` and ``ring_clk`` by ``set_max_delay`` of one period with no hold check.
-``rst_n`` must stay low across at least two rising edges of ``clk``, so ``clk`` must run while it is low. No port accepts
+``rst_n`` must stay low across at least four rising edges of ``clk``, so ``clk`` must run while it is low. No port accepts
 or offers a transfer while its logic is in reset.
 
 Test

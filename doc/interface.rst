@@ -362,7 +362,7 @@ returns the register to its reset value.
 Resets
 ------
 
-``rst_n`` must stay low across at least two rising edges of ``clk``, so ``clk`` must run while it is low. While ``rst_n``
+``rst_n`` must stay low across at least four rising edges of ``clk``, so ``clk`` must run while it is low. While ``rst_n``
 is low, ``fill_ready``, ``base_ready``, ``pred_ready`` and ``result_valid`` are 0 from the moment that it falls, and every
 macroblock, predictor and partial base-layer block held inside is dropped. The registers return to their reset values.
 After ``rst_n`` rises, these ports are 0 at the first six rising edges of ``clk``, and a transfer can first happen at the

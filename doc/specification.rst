@@ -428,11 +428,15 @@ same cycle, three cycles after that synchronizer. A synchronizer at each port si
 outputs: the west one ``fill_ready`` and ``base_ready``, the east one ``pred_ready`` and ``result_valid``. Its output falls
 as soon as ``rst_n`` does, so no port accepts or offers a transfer in reset. It is released two cycles after ``rst_n``,
 earlier than the logic. The ready and valid registers behind the gates are held at 0 by their unit's reset, so a port stays
-closed until its logic has left reset, as long as ``rst_n`` stays low across at least two rising edges of ``clk``
-(interface reference, section "Resets"). The last of the three registers is then low from the first edge after the
-release at the latest, and the units are reset at the second, before the gates open. With a shorter pulse the gates are
-open at the third edge while the registers behind them can still hold their state from before the reset, since the
-units are reset only at that edge or later.
+closed until its logic has left reset, as long as ``rst_n`` stays low across at least four rising edges of ``clk``
+(interface reference, section "Resets"). ``rst_n`` falls at any phase of ``clk``. Its fall reaches the synchronizers up
+to one ``clk`` period after the pin, as the constraints allow, and the first of the three registers a little later,
+over a path that is shorter than a period, so the first two edges after the fall may miss it. With four edges inside
+the pulse the last two see it: the last of the three registers is then low from the first edge after the release at
+the latest, and the units are reset at the second, before the gates open. With fewer edges the first register may take
+the fall at the last edge inside the pulse alone, or at none. The units are then reset at the third edge after the
+release or not at all, while the gates open at that edge and the registers behind them can still hold their state from
+before the reset.
 
 .. list-table::
    :header-rows: 1

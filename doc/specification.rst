@@ -1007,10 +1007,10 @@ entry for the spares' open outputs and tied inputs.
 RTL freeze
 ----------
 
-The RTL is frozen at the state of ``rtl/`` in commit ``4c60ad2``. The whole sign-off of the routed engine (run E4)
-passed. The misses of the top's whole sign-off (runs T7 to T9) lay in the layout, the constraints and the bench, or
-stay with the sign-off command, so none of them called for an RTL change. From here on an RTL change needs a reason
-from a report, a review or a failing test, and is recorded with it.
+The RTL's logic is frozen at the state of ``rtl/`` in commit ``4c60ad2``, and only comments have changed since. The
+whole sign-off of the routed engine (run E4) passed. The misses of the top's whole sign-off (runs T7 to T9) lay in the
+layout, the constraints and the bench, or stay with the sign-off command, so none of them called for an RTL change.
+From here on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
 
 .. list-table:: Outlines at freeze
    :header-rows: 1

@@ -57,8 +57,8 @@ from a clean checkout of commit `085a92a`: every level of both revisions passed 
 check passed but the ECO revision's flat timing (-3.8 ps on `result_valid`). Commit `12f280f` measures the ECO's
 allowance for flat timing again; the same checkout, moved to it, rebuilt the ECO revision alone (the engine and the
 base are unchanged), recorded its sign-off again, and ran `--release` for each configuration and `make handoff`
-(run C3). The commits after it change no input of any layout or sign-off configuration. The RTL is frozen (see the
-specification, section RTL freeze).
+(run C3). The commits after it change no input of any layout or sign-off configuration. The RTL's logic is frozen
+(see the specification, section RTL freeze).
 
 - `me_engine` is signed off: `SIGNOFF PASS` in C3, and with `--release` (C3).
 - `me_top`, the base revision, is signed off: `SIGNOFF PASS` in C3, and with `--release` (C3).

@@ -165,13 +165,8 @@ run C3; the ECO revision reads the same insertion delay and skew):
 
 Either clock may run slower than its period here, at any ratio to the other. ``ring_clk`` may stop while no ring request
 is open, and the core keeps searching with its configuration. While ``clk`` is stopped, a request to node 5 stays open
-until ``clk`` runs again, and later requests to node 5 are answered busy. After power-up, no request to node 5 may be
-sent before ``clk`` has had three rising edges, because the core's side of the register handshake has no reset. At those
-three edges the two stages of the request's synchronizer and the register that holds its last value load from a request
-that is still low, and the acknowledge loads 0 at the third, so the request's rise is then seen. A request rises
-no earlier than one ring cycle after its packet is taken off ``ring_in``, and the wire from the ring node only delays it
-further; a ring cycle is far longer than the insertion delay of ``clk``, so a request sent after the third edge at the
-pin reaches the synchronizer after that edge has reached it.
+until ``clk`` runs again, and later requests to node 5 are answered busy. When a request to node 5 may first be sent,
+at power-up and after every ring reset, is stated in the interface reference, section "Resets".
 
 ``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through two-flop synchronizers
 inside. They are timed against ``clk`` and ``ring_clk`` by ``set_max_delay`` of one period with no hold check.

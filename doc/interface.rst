@@ -373,7 +373,10 @@ reset and answers core register accesses with the error status.
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and packets on ``ring_in`` are dropped. The core keeps searching with
 its configuration. A request that the ring had taken before its reset gets no response, and a write that it had taken may or
-may not be performed. Packets are taken again from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+may not be performed. Packets are taken again from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. No
+request to node 5 may be sent before ``clk`` has had three rising edges after the first rising edge of ``ring_clk`` that
+follows the assertion of ``ring_rst_n``, at power-up and after every ring reset, because the core's side of the register
+handshake has no reset.
 
 Ordering where requests meet
 ----------------------------

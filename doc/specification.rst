@@ -419,7 +419,12 @@ its request is taken, five ring cycles plus seven ``clk`` cycles in all. The pre
 ``clk`` cycles plus three ring cycles after the previous access completed, and a new request can be taken two ring
 cycles after that completion at the earliest, so the wait adds at most one ring cycle plus six ``clk`` cycles. Both
 sides hold their fields from before their own handshake edge until the other side has answered it, so the crossing
-works at any ratio of the two clocks.
+works at any ratio of the two clocks, provided that ``clk`` has had three rising edges after the first rising edge of
+``ring_clk`` that follows the assertion of ``ring_rst_n`` before a request to node 5 is sent, at power-up and after every
+ring reset (interface reference, section "Resets"). The core's side of the handshake has no reset and comes back in step
+with the ring only through ``clk`` edges that see the ring's request low: the request is low from the first ring edge of
+the ring's reset until after its next request is taken, and three ``clk`` edges in that time bring the synchronizer,
+``request_last`` and the acknowledge to 0.
 
 The core reset has three synchronizers. The one at the middle of the spine resets the logic. Three registers carry its
 output to each engine column and to each hub, and the last of them resets the top logic there. An engine pin takes the
@@ -435,7 +440,7 @@ over a path that is shorter than a period, so the first two edges after the fall
 the pulse the last two see it: the last of the three registers is then low from the first edge after the release at
 the latest, and the units are reset at the second, before the gates open. With fewer edges the first register may take
 the fall at the last edge inside the pulse alone, or at none. The units are then reset at the third edge after the
-release or not at all, while the gates open at that edge and the registers behind them can still hold their state from
+release or later, while the gates open at that edge and the registers behind them can still hold their state from
 before the reset.
 
 .. list-table::

@@ -10,8 +10,10 @@ synth = "$base_build/3_spares.v"
 def = "$eco_build/6_final.def"
 gds = "build/me_top_eco_metal/6_final.gds"
 
-# The pin revision's own layout stays as it is: every cell, connection, place and wire, and the clock tree, pins and
-# outline.
+# This configuration's layout (files.def) is the pin revision's routed DEF itself, so it is frozen, as the pin
+# revision is, against the base revision's routed layout: the clock trees, the logic and the outline stay as they
+# were, and the disturbance goals count against the base. The sign-off command refuses a start that is the final
+# layout itself.
 [frozen]
-start = "$eco_build/6_final.def"
-keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+start = "$base_build/6_final.def"
+keep = ["clock_tree", "logic", "outline"]

@@ -574,16 +574,18 @@ high, the gate enable taken from the reset (case 45), ``make equiv-metal`` and t
        the frozen clock tree read 0 against itself, and that variant shows none of the ECO's limits. The top's metal
        variant compares its layout with the same file, which cannot fail.
      - medium
-     - Kept as it is: each top revision's metal variant holds its own routed top unchanged, as the release asks, and
-       the ECO's limits against the base are shown by its base variant.
+     - The sign-off command refuses a frozen start that is the final layout itself (run C4). The pin revision's metal
+       variant is frozen against the base's routed layout (clock trees, logic, outline), as its base variant is, so
+       its goals read the ECO's figures against the base; the top's metal variant, whose layout is the base's routed
+       DEF itself, holds no frozen table.
      - sign-off ``frozen`` and ``goals`` of ``me_top_eco_metal``
    * - 59
      - ``make signoff`` does not run ``signoff-metal``, nor ``make handoff`` ``handoff-metal``, although the metal
        revision is an ECO. ``runs/signoff.csv`` holds no row for ``me_engine_metal``, ``me_top_metal`` or
        ``me_top_eco_metal``, so their record checks have nothing to compare.
      - medium
-     - ``make signoff`` and ``make handoff`` include the metal revision. Open: its first clean run is to be
-       recorded.
+     - ``make signoff`` and ``make handoff`` include the metal revision, and its first clean run is C4. Open: the
+       metal tops are recorded once they sign off.
      - ``make signoff``, sign-off ``record``
    * - 60
      - The metal revision changes what is seen at the ports (predictor bits 47:32 are not read, and the base candidate

@@ -1197,5 +1197,7 @@ Sign-off
 Each sign-off configuration has the variant ``metal`` (``-D variant=metal``), whose design reads the patched sources.
 The engine's holds a frozen table against the base's routed engine (base layers, clock tree, ports, pins, pin order,
 outline) and goals of no cell added, removed, moved or resized. The top's and the pin revision's read the changed
-engine's views and stream, and hold a frozen table against their own revision's routed top, which the metal revision
-leaves as it is.
+engine's views and stream, and their layout is their own revision's routed top, which the metal revision leaves as it
+is. The pin revision's holds the frozen table of the pin revision against the base's routed top (clock trees, logic,
+outline) with its disturbance goals; the top's holds none, since its layout is the base's routed DEF itself, and the
+sign-off command refuses a start that is the final layout.

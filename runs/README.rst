@@ -405,3 +405,14 @@ first column.
      - 0
      - 44,787 and 531 spares
      - hold buffers 5,042 (11,545 in C3); pin revision 375 cells disturbed of 1,812
+   * - C4 (``c4_release_1_2_clean_signoff.rst``)
+     - every level, base, ECO and metal revisions
+     - ``make signoff`` of release 1.2 in work from a clean checkout of ``6fac9e1``; the pending rows and metal-top
+       freezes that it found wanting, run again with ``--only``
+     - +11.0 engine, -22.9 top, -9.3 ECO (sign-off, predictor inputs)
+     - -84.4 top, -96.3 ECO
+     - +8.8, +1.9, +1.6 (FF, sign-off)
+     - 0
+     - 0
+     - 45,848 and 45,318 (spares included)
+     - 617.46 mW; ECO 411 cells disturbed by sign-off's count (375 by the project's) of 1,812

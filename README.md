@@ -12,31 +12,46 @@ broadcasts the fill, dispatches batches by credit, merges the returns and holds 
 `me_top` routed (run T17, the base revision of release 1.2 in work, with its spare clusters), drawn by `make
 doc-images`, which also draws `doc/images/me_engine_layout.png` (S1) and `doc/images/me_top_eco_layout.png` (the pin
 revision on T17's base). `doc/images/me_top_ir_vss.png` is the VSS drop map of run T10 at M7, drawn by
-`scripts/ir_map.tcl`; the grid is the same in release 1.2, whose top drops 0.89% at most at sign-off (T17; 1.48% in C3).
+`scripts/ir_map.tcl`; the grid is the same in release 1.2, whose top drops 1.48% at most at sign-off (C4; 1.48% in C3).
 
 ## State
 
 Release 1.2 is in work on this branch and is not released: the last release is 1.1 (below). Release 1.2 adds spare
 cells to both levels and a metal-only change of function of the engine, and fixes the top's hold repair, the final
 stage's leaf balance and test-net slew, and the ECO's repairs (specification, sections "Spare cells" and "Metal
-revision"; design review, cases 45 to 62). Its state, from runs in the working tree and not yet from a clean checkout:
+revision"; design review, cases 45 to 62). Its state, from `make signoff` on a clean checkout of commit `6fac9e1`
+(run C4), whose engine and base top came out with the figures of the working-tree runs S1, M1 and T17:
 
-- `me_engine` with spare cells: `SIGNOFF PASS` (28 checks, recorded in `runs/signoff.csv`), run S1. Its stream was
-  written again afterwards, when a flow file that both levels read changed; the layout is the same, but the run must
-  be repeated on the new stream.
+- `me_engine` with spare cells: `SIGNOFF PASS` (28 checks, its figures as recorded in `runs/signoff.csv`), runs S1
+  and C4.
 - `me_engine_metal`, the metal revision (`signoff run signoff/me_engine.toml -D variant=metal`): `SIGNOFF PASS`
-  (29 checks, frozen against the base's routed engine, no cell added, removed, moved or resized, recorded), run M1.
-  `make check-metal` and `make equiv-metal` pass.
-- `me_top` with spare cells: not signed off (run T17). Its predictor inputs miss setup at SS by 22.9 ps at sign-off
-  on 14 ends (first attempt in this release). The whole run passed 27 checks and failed slack, levels (the engine's
-  new stream above) and record (release 1.1's figures), all listed in `signoff/pending`. The block draws
-  8 x 73.87 + 26.50 = 617.5 mW, a sum by hand, against 620 mW.
-- `me_top_eco`: rebuilt on the new base, not signed off (run T17). In its own timing it keeps the base's predictor
-  miss (setup -10.5 ps at SS) and reads hold -0.24 ps at FF; 375 cells disturbed against a limit of 1,812, no flop
-  added, no clock cell changed, and its netlist is proved equal to the base's.
-- `me_top_metal` and `me_top_eco_metal`, both top revisions with the changed engine: not run, since their tops miss
-  as above. Their sign-off variants, views and own checks are in `tools/metal.mk`.
-- No clean `make signoff` of release 1.2 has run, so no release run either.
+  (29 checks, frozen against the base's routed engine, no cell added, removed, moved or resized, recorded), runs M1
+  and C4.
+- `me_top` with spare cells: not signed off. Its predictor inputs miss setup at SS by 22.9 ps at sign-off on 14 ends
+  (first attempt in this release). In C4 its run passed 26 checks, left slack and record (release 1.1's figures) open
+  under their rows in `signoff/pending`, and failed levels only on the list's row for the engine's stream: the
+  engine's run in the same make had judged that stream, so the row matched nothing, and it is removed. The block draws
+  617.46 mW at sign-off, each engine counted with the 73.87 mW of its own run, against 620 mW.
+- `me_top_eco`: not signed off. Sign-off reads setup -9.3 ps at SS on 23 predictor input registers, the base's miss
+  kept, and hold +1.6 ps at FF (the flow's final report: -8.9 ps and -0.24 ps); 2 cells added (hold buffers), 209
+  resized and 200 moved, 411 by sign-off's count and 375 by the project's, which takes a cell that is both resized
+  and moved once, against a limit of 1,812; no flop added or resized, no clock cell changed, and its netlist is
+  proved equal to the base's. In C4 its run passed 28 checks and failed slack and record, which no row listed then;
+  both are now listed in `signoff/pending` with their figures.
+- `me_top_metal` and `me_top_eco_metal`, both top revisions with the changed engine: not signed off. In C4 each read
+  the slack of its top above, and failed frozen, since their variants froze the layout against itself, which the
+  sign-off command refuses. `me_top_eco_metal` is now frozen against the base's routed layout as the pin revision
+  is (goals then 6 of 6, 411 cells disturbed), and `me_top_metal`, whose layout is the base's own file, freezes
+  nothing. `make check-metal` and `make equiv-metal` pass (C4). Their sign-off variants, views and own checks are
+  in `tools/metal.mk`.
+- The flat timing check (`make check-own`, `make check-own-eco`, and with the changed engine `make check-own-metal`,
+  `make check-own-eco-metal`) fails on every top with the predictor miss across the hierarchy: setup at SS -23.0 ps
+  (base), -9.9 ps (ECO), -23.8 and -11.1 ps with the changed engine (C4). It does not read `signoff/pending`, so `make
+  signoff` exits 1 on it. The project's other own checks pass (C4).
+- With the changed pending list and variants, the checks that they govern were run again on C4's build (`--only
+  levels,slack,record`, with frozen, bench, placement and goals for `me_top_eco_metal`): every configuration's verdict
+  is then open on slack and record alone, and nothing fails under a row (C4). No whole `make signoff` has run with the
+  changed list, and no release run.
 
 Release 1.2 against release 1.1 (runs S1, M1, T17 against C3):
 
@@ -57,7 +72,8 @@ from a clean checkout of commit `085a92a`: every level of both revisions passed 
 check passed but the ECO revision's flat timing (-3.8 ps on `result_valid`). Commit `12f280f` measures the ECO's
 allowance for flat timing again; the same checkout, moved to it, rebuilt the ECO revision alone (the engine and the
 base are unchanged), recorded its sign-off again, and ran `--release` for each configuration and `make handoff`
-(run C3). The commits after it change no input of any layout or sign-off configuration. The RTL's logic is frozen
+(run C3). The commits after it are release 1.2's (above), which change its layouts and sign-off configurations. The
+RTL's logic is frozen
 (see the specification, section RTL freeze).
 
 - `me_engine` is signed off: `SIGNOFF PASS` in C3, and with `--release` (C3).
@@ -66,7 +82,7 @@ base are unchanged), recorded its sign-off again, and ran `--release` for each c
   routed layout and its disturbance goals, and with `--release` (C3).
 
 The project's own checks pass for both revisions (C3): four-state reset, scan shift, SLVT share, IR-drop split, flat
-timing across the hierarchy, and the ECO's disturbance and equivalence. `signoff/pending` is empty.
+timing across the hierarchy, and the ECO's disturbance and equivalence. `signoff/pending` was empty at release 1.1.
 
 Release 1.0 is commit `2592964` (run C2): checking it out and running `make signoff` rebuilds it. For the comparison
 below its layouts were rebuilt on this machine from commit `0f92869`, which holds the same layout inputs, with the

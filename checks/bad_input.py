@@ -134,6 +134,33 @@ def move_cell(args):
     print(f"bad input: {args.cell} moved {args.step} database units east, in {args.out}")
 
 
+def clock_period(args):
+    """A copy of the constraints folder in which one clock of one file has another period."""
+    source, target = Path(args.constraints), Path(args.out)
+    if target.exists():
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    path = target / args.file
+    pattern = re.compile(rf"^(create_clock -name {re.escape(args.clock)} -period )(\S+)( .*)$", re.M)
+    found = pattern.findall(path.read_text())
+    if len(found) != 1:
+        sys.exit(f"bad input: {args.file} creates {args.clock} {len(found)} times, not once")
+    path.write_text(pattern.sub(lambda match: f"{match.group(1)}{args.period:g}{match.group(3)}", path.read_text()))
+    print(f"bad input: {args.clock} with a period of {args.period:g} in place of {found[0][1]}, in {path}")
+
+
+def pending_row(args):
+    """A copy of a pending list without the rows of one key, and with a row of that key if a reason is given."""
+    lines = [line for line in Path(args.pending).read_text().splitlines(keepends=True)
+             if (line.split() or [""])[0] != args.key]
+    if args.reason:
+        lines.append(f"{args.key}  {args.reason}\n")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("".join(lines))
+    state = f"listed ({args.reason})" if args.reason else "not listed"
+    print(f"bad input: a pending list with {args.key} {state}, in {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -171,6 +198,21 @@ def main():
     command.add_argument("cell")
     command.add_argument("--step", type=int, default=54)
     command.set_defaults(run=move_cell)
+
+    command = commands.add_parser("clock-period", help=clock_period.__doc__)
+    command.add_argument("constraints")
+    command.add_argument("out")
+    command.add_argument("file")
+    command.add_argument("clock")
+    command.add_argument("period", type=float)
+    command.set_defaults(run=clock_period)
+
+    command = commands.add_parser("pending-row", help=pending_row.__doc__)
+    command.add_argument("pending")
+    command.add_argument("out")
+    command.add_argument("key")
+    command.add_argument("--reason", default="")
+    command.set_defaults(run=pending_row)
 
     args = parser.parse_args()
     args.run(args)

@@ -34,9 +34,11 @@ set libs [setting FLAT_LIBS]
 set clock_name [setting FLAT_CLOCK clk]
 set latency_limit [setting FLAT_LATENCY_LIMIT 650]
 set skew_limit [setting FLAT_SKEW_LIMIT 120]
+set pending_file [setting FLAT_PENDING]
+set pending_key [setting FLAT_PENDING_KEY]
 
 set missing 0
-foreach file [list $top_netlist $block_netlist $top_spef $block_spef $sdc {*}$libs] {
+foreach file [list $top_netlist $block_netlist $top_spef $block_spef $sdc $pending_file {*}$libs] {
     if {![file readable $file]} {
         fail "missing $file"
         set missing 1
@@ -46,6 +48,23 @@ if {$missing} {
     puts "FLAT FAIL"
     exit 1
 }
+
+# The pending list's row under this top's key, if any, lists its setup miss with its figure, in the words "setup at
+# SS -X ps at N ends". It covers a negative setup WNS alone, and no miss worse than X or at more than N ends: hold,
+# insertion delay, skew and annotation fail under it too, and so does the row itself when setup is met, since a row
+# under which nothing fails must go.
+set pending_row ""
+set pending_channel [open $pending_file]
+foreach line [split [read $pending_channel] "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq $pending_key} {
+        set pending_row [string trim [string range [string trim $line] [string length $pending_key] end]]
+        if {$pending_row eq ""} {
+            set pending_row "(no reason given)"
+        }
+    }
+}
+close $pending_channel
+set opens {}
 
 # design
 foreach lib $libs {
@@ -103,16 +122,58 @@ if {$hook ne "none"} {
 
 puts "flat: $top with [llength $blocks] instances of $block_master, read in [expr {[clock seconds] - $started}] s"
 
-# slack
-set setup [ps [sta::worst_slack_cmd max]]
-set hold [ps [sta::worst_slack_cmd min]]
+# slack; a path's slack property is in the SDC's unit, ps
+# The tests below read the unrounded figures, so that a miss under 0.05 ps is not printed as -0.0 and passed.
+set setup_raw [sta::worst_slack_cmd max]
+set hold_raw [sta::worst_slack_cmd min]
+set setup [ps $setup_raw]
+set hold [ps $hold_raw]
 puts "flat: setup WNS $setup ps, hold WNS $hold ps"
+foreach {side name} {max setup min hold} {
+    set ends {}
+    set ports 0
+    set total 0.0
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                      -slack_max 0 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+            set end [get_full_name [get_property $path endpoint]]
+            lappend ends $end
+            if {[llength $ends] <= 30} {
+                puts "flat: $name miss [format %.1f $slack] ps at $end"
+            }
+            if {[llength [get_ports -quiet $end]]} {
+                incr ports
+            }
+            set total [expr {$total + $slack}]
+        }
+    }
+    set ${name}_ends [llength $ends]
+    if {[llength $ends]} {
+        puts "flat: $name misses at [llength $ends] ends ($ports of them ports), [format %.1f $total] ps in all,\
+              worst first:\
+              [join [lrange $ends 0 5] {, }][expr {[llength $ends] > 6 ? ", ..." : ""}]"
+    }
+}
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
-if {$setup < 0} {
-    fail "setup WNS $setup ps"
+if {$setup_raw < 0} {
+    if {$pending_row eq ""} {
+        fail "setup WNS $setup ps, and $pending_file lists no $pending_key"
+    } elseif {![regexp {setup at SS (-[0-9]+(?:\.[0-9]+)?) ps at ([0-9]+) ends} $pending_row -> listed_wns listed_ends]} {
+        fail "setup WNS $setup ps, and the row $pending_key names no figure (\"setup at SS -X ps at N ends\")"
+    } elseif {$setup < $listed_wns - 0.05 || $setup_ends > $listed_ends} {
+        fail "setup WNS $setup ps at $setup_ends ends, worse than the row $pending_key names\
+              ($listed_wns ps at $listed_ends ends)"
+    } else {
+        lappend opens "setup WNS $setup ps"
+        puts "flat: OPEN setup WNS $setup ps at $setup_ends ends, listed in $pending_file under $pending_key:\
+              $pending_row"
+    }
+} elseif {$pending_row ne ""} {
+    fail "$pending_file lists $pending_key, but setup WNS is $setup ps: nothing fails under the row"
 }
-if {$hold < 0} {
+if {$hold_raw < 0} {
     fail "hold WNS $hold ps"
 }
 
@@ -175,6 +236,19 @@ foreach pin [all_registers -clock $clock_name -rise_clock $clock_name -edge_trig
         widen flipflops $late $early $name
     }
 }
+# The SDC places the core ports' delays against the clock pin nearest the mean arrival of the registers that the
+# timer sees: across the hierarchy that is another pin than at the top alone, whose delays the sign-off command uses.
+if {[info exists ::core_arrival] && [set index [lsearch $::core_arrival -reference_pin]] >= 0} {
+    set reference [lindex $::core_arrival [expr {$index + 1}]]
+    set late [arrival $reference max]
+    set early [arrival $reference min]
+    if {$late eq "" || $early eq ""} {
+        fail "the core ports' reference pin [get_full_name $reference] has no propagated $clock_name arrival"
+    } else {
+        puts "flat: core ports' delays against [get_full_name $reference], clocked at\
+              [ps [expr {$early - $rise}]] to [ps [expr {$late - $rise}]] ps"
+    }
+}
 if {$unclocked} {
     fail "$unclocked register clock pins have no propagated $clock_name arrival"
 }
@@ -218,5 +292,9 @@ puts "flat: [expr {[clock seconds] - $started}] s in all"
 if {[llength $failures]} {
     puts "FLAT FAIL"
     exit 1
+}
+if {[llength $opens]} {
+    puts "FLAT OPEN"
+    exit 0
 }
 puts "FLAT PASS"

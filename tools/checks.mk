@@ -33,7 +33,7 @@ expect_failure = { $(1); } > $(2) 2>&1; status=$$?; cat $(2); \
 
 .PHONY: check-xstate check-scan-engine check-scan-top check-slvt check-ir-split check-flat-timing check-own \
   check-xstate-bad check-scan-engine-bad check-slvt-bad check-ir-split-bad check-flat-timing-bad \
-  check-eco-disturbance-bad check-own-bad check-own-eco
+  check-flat-timing-rows check-eco-disturbance-bad check-own-bad check-own-eco
 
 # four-state simulation of the RTL from unknown registers
 # Assertions are off, because their disable conditions are themselves unknown in the first cycles. The
@@ -110,16 +110,23 @@ FLAT_TOP_SPEF ?= $(call signoff_or_flow,me_top,parasitics/SS.spef,6_final.spef)
 FLAT_ENGINE_NETLIST ?= $(call signoff_or_flow,me_engine,layout/final.v,6_final.v)
 FLAT_ENGINE_SPEF ?= $(call signoff_or_flow,me_engine,parasitics/SS.spef,6_final.spef)
 FLAT_SDC ?= constraints/me_top_func.sdc
+# A setup miss that cannot be met is listed in signoff/pending under the top's own key, as the project's other checks
+# read it: the check then ends FLAT OPEN. Hold, insertion delay and skew are never listed, and a row under which setup
+# is met fails.
+FLAT_PENDING ?= signoff/pending
+FLAT_PENDING_KEY ?= me_top_flat_setup
 
 # The layout tool times netlists with OpenSTA's commands ten times faster than sta. Its own sign-off factors are
-# held off, so that the derates of the constraints are the only margin.
+# held off, so that the derates of the constraints are the only margin. Arguments: the engine's parasitics, the
+# scratch folder, and in place of FLAT_PENDING and FLAT_SDC another pending list and another SDC.
 flat_run = mkdir -p $(2) && echo 'set_signoff_aim -off' > $(2)/timer.tcl && \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_NETLIST=$(FLAT_ENGINE_NETLIST) \
-  FLAT_BLOCK_SPEF=$(1) FLAT_BLOCK=me_engine FLAT_TOP=me_top FLAT_SDC=$(FLAT_SDC) \
+  FLAT_BLOCK_SPEF=$(1) FLAT_BLOCK=me_engine FLAT_TOP=me_top FLAT_SDC=$(or $(4),$(FLAT_SDC)) \
+  FLAT_PENDING=$(or $(3),$(FLAT_PENDING)) FLAT_PENDING_KEY=$(FLAT_PENDING_KEY) \
   FLAT_LIBS='$(SS_LIBS) $(MACRO_LIBS)' FLAT_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT_PS) FLAT_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_PS) \
   FLAT_HOOK=$(2)/timer.tcl laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/flat_timing.tcl \
   > $(2)/flat.log 2>&1; status=$$?; grep -E '^(flat|FLAT)' $(2)/flat.log; tail -1 $(2)/flat.log | grep -v '^FLAT'; \
-  [ $$status -eq 0 ] && grep -qx 'FLAT PASS' $(2)/flat.log
+  [ $$status -eq 0 ] && grep -Eqx 'FLAT (PASS|OPEN)' $(2)/flat.log
 
 check-flat-timing:
 	@$(call flat_run,$(FLAT_ENGINE_SPEF),$(CHECKS_WORK)/flat)
@@ -129,6 +136,31 @@ check-flat-timing-bad:
 	@$(CHECK_PYTHON) checks/bad_input.py slow-clock $(FLAT_ENGINE_SPEF) $(CHECKS_WORK)/flat_bad/me_engine.spef
 	@$(call expect_failure,$(call flat_run,$(CHECKS_WORK)/flat_bad/me_engine.spef,$(CHECKS_WORK)/flat_bad),\
 	  $(CHECKS_WORK)/flat_bad/check.log,(insertion delay|skew) .* over)
+
+# the pending row of the flat check, on copies of the pending list: a setup miss that its row lists ends the check
+# open and passes it; unlisted, or worse than its row names, it fails; a row under which setup is met fails. The base top's constraints with the core
+# clock 100 ps shorter give a sure setup miss, and 186 ps longer a sure pass, whatever the layout's own slack.
+FLAT_ROWS := $(CHECKS_WORK)/flat_rows
+check-flat-timing-rows:
+	@$(CHECK_PYTHON) checks/bad_input.py clock-period constraints $(FLAT_ROWS)/short me_top_func.sdc clk 614
+	@$(CHECK_PYTHON) checks/bad_input.py clock-period constraints $(FLAT_ROWS)/long me_top_func.sdc clk 900
+	@$(CHECK_PYTHON) checks/bad_input.py pending-row $(FLAT_PENDING) $(FLAT_ROWS)/listed.pending $(FLAT_PENDING_KEY) \
+	  --reason 'setup at SS -714.0 ps at 1000000 ends at most, the short clock of check-flat-timing-rows'
+	@$(CHECK_PYTHON) checks/bad_input.py pending-row $(FLAT_PENDING) $(FLAT_ROWS)/narrow.pending $(FLAT_PENDING_KEY) \
+	  --reason 'setup at SS -1.0 ps at 1 ends, less than the short clock of check-flat-timing-rows misses'
+	@$(CHECK_PYTHON) checks/bad_input.py pending-row $(FLAT_PENDING) $(FLAT_ROWS)/unlisted.pending $(FLAT_PENDING_KEY)
+	@{ $(call flat_run,$(FLAT_ENGINE_SPEF),$(FLAT_ROWS)/listed,$(FLAT_ROWS)/listed.pending,$(FLAT_ROWS)/short/me_top_func.sdc); } \
+	  > $(FLAT_ROWS)/listed.log 2>&1; status=$$?; cat $(FLAT_ROWS)/listed.log; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'FLAT OPEN' $(FLAT_ROWS)/listed/flat.log \
+	    || ! grep -q '^flat: OPEN setup WNS -.* under $(FLAT_PENDING_KEY)' $(FLAT_ROWS)/listed/flat.log; then \
+	    echo "$@: a setup miss that its row lists did not end the check open"; exit 1; fi; \
+	  echo "$@: a listed setup miss ends the check open, as it must"
+	@$(call expect_failure,$(call flat_run,$(FLAT_ENGINE_SPEF),$(FLAT_ROWS)/unlisted,$(FLAT_ROWS)/unlisted.pending,$(FLAT_ROWS)/short/me_top_func.sdc),\
+	  $(FLAT_ROWS)/unlisted.log,setup WNS -.* lists no $(FLAT_PENDING_KEY))
+	@$(call expect_failure,$(call flat_run,$(FLAT_ENGINE_SPEF),$(FLAT_ROWS)/worse,$(FLAT_ROWS)/narrow.pending,$(FLAT_ROWS)/short/me_top_func.sdc),\
+	  $(FLAT_ROWS)/worse.log,setup WNS -.* worse than the row $(FLAT_PENDING_KEY) names)
+	@$(call expect_failure,$(call flat_run,$(FLAT_ENGINE_SPEF),$(FLAT_ROWS)/met,$(FLAT_ROWS)/listed.pending,$(FLAT_ROWS)/long/me_top_func.sdc),\
+	  $(FLAT_ROWS)/met.log,lists $(FLAT_PENDING_KEY). but setup WNS is .* nothing fails under the row)
 
 # the ECO's disturbance, on a copy of its layout with one clock trunk buffer resized
 check-eco-disturbance-bad: $(BUILD)/me_top_eco/6_final.odb
@@ -152,7 +184,7 @@ check-own-eco:
 	@status=0; \
 	for step in check-scan-top check-slvt check-ir-split check-flat-timing; do \
 	  $(MAKE) --no-print-directory $$step CHECK_TOP_NETLIST=$(BUILD)/me_top_eco/6_final.v IR_TOP=me_top_eco \
-	    FLAT_SDC=constraints/me_top_eco_func.sdc FLAT_TOP_NETLIST=$(call signoff_or_flow,me_top_eco,layout/final.v,6_final.v) \
+	    FLAT_SDC=constraints/me_top_eco_func.sdc FLAT_PENDING_KEY=me_top_eco_flat_setup FLAT_TOP_NETLIST=$(call signoff_or_flow,me_top_eco,layout/final.v,6_final.v) \
 	    FLAT_TOP_SPEF=$(call signoff_or_flow,me_top_eco,parasitics/SS.spef,6_final.spef) CHECKS_WORK=$(CHECKS_WORK)/eco \
 	    || { echo "check-own-eco: $$step failed"; status=1; }; \
 	done; \
@@ -161,7 +193,7 @@ check-own-eco:
 check-own-bad:
 	@status=0; \
 	for step in check-xstate-bad check-scan-engine-bad check-slvt-bad check-ir-split-bad check-flat-timing-bad \
-	  check-eco-disturbance-bad check-metal-bad; do \
+	  check-flat-timing-rows check-eco-disturbance-bad check-metal-bad; do \
 	  $(MAKE) --no-print-directory $$step || { echo "check-own-bad: $$step failed"; status=1; }; \
 	done; \
 	exit $$status

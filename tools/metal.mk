@@ -171,7 +171,7 @@ check-own-metal:
 	@status=0; \
 	for step in check-xstate check-scan-engine check-scan-top check-slvt check-ir-split check-flat-timing; do \
 	  $(MAKE) --no-print-directory $$step $(metal_check_vars) XSTATE_RTL=$(METAL_SRC)/rtl IR_TOP=me_top_metal \
-	    IR_TOP_LIMITS=me_top CHECKS_WORK=$(CHECKS_WORK)/metal \
+	    IR_TOP_LIMITS=me_top FLAT_PENDING_KEY=me_top_metal_flat_setup CHECKS_WORK=$(CHECKS_WORK)/metal \
 	    || { echo "check-own-metal: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -181,6 +181,7 @@ check-own-eco-metal:
 	for step in check-scan-top check-slvt check-ir-split check-flat-timing; do \
 	  $(MAKE) --no-print-directory $$step $(metal_check_vars) CHECK_TOP_NETLIST=$(BUILD)/me_top_eco/6_final.v \
 	    IR_TOP=me_top_eco_metal IR_TOP_LIMITS=me_top_eco FLAT_SDC=constraints/me_top_eco_func.sdc \
+	    FLAT_PENDING_KEY=me_top_eco_metal_flat_setup \
 	    FLAT_TOP_NETLIST=$(call signoff_or_flow,me_top_eco_metal,layout/final.v,6_final.v) \
 	    FLAT_TOP_SPEF=$(call signoff_or_flow,me_top_eco_metal,parasitics/SS.spef,6_final.spef) \
 	    CHECKS_WORK=$(CHECKS_WORK)/eco_metal || { echo "check-own-eco-metal: $$step failed"; status=1; }; \

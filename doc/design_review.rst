@@ -609,3 +609,17 @@ high, the gate enable taken from the reset (case 45), ``make equiv-metal`` and t
      - medium
      - Open. The engine keeps its cells in this release; the swap goes in with a release that closes the top again.
      - run E8
+   * - 63
+     - Release 1.2's tops miss the flat timing check on output ports, not on the predictor inputs that miss at sign-off.
+       Across the hierarchy the core ports' delays stand against the clock pin nearest the mean over every register,
+       an engine register clocked at 387.3 to 447.4 ps at SS, where the sign-off command, timing the top with the
+       engines' views, takes a top register on the output paths' own branch of the tree. The base's outputs then have
+       77 to 79 ps less than at sign-off and its inputs 19 ps more: ``pred_ready`` -23.0 ps (+54.1 ps at sign-off),
+       ``result_data[9]`` -16.2 ps (+62.8 ps), ``u_dispatch.pred_in_data[0]`` -4.0 ps (-22.9 ps). The ECO misses at 19
+       output ports by up to 9.9 ps although its second round repairs them with budgets 60 ps tighter. The base's final
+       stage has no such repair.
+     - medium
+     - Open. Each top's miss is listed in ``signoff/pending`` under its own key, with its figure, and the flat check
+       ends open on it and fails on anything else. Meeting it needs the base's outputs repaired against the flat
+       reference, which relays the top; nothing was tried in this release.
+     - ``make check-own``, ``make check-own-eco``, ``make check-flat-timing-rows``, run C5

@@ -136,9 +136,13 @@ outside the block.
 
 The block's own timing counts these budgets from the mean arrival at the top's registers. Counted instead from the
 mean over every register of the block, engines included, with no credit for clock paths that the launching and
-capturing registers share, as the flat timing check does, every port meets its budget with at least 18.6 ps to spare
-in the base revision (run C3) and 18.2 ps in the ECO revision (run C3). The ECO reached that for its
-output ports by repairing them with their budgets 60 ps tighter.
+capturing registers share, as the flat timing check does, every port of release 1.1 met its budget with at least
+18.6 ps to spare in the base revision and 18.2 ps in the ECO revision (run C3); the ECO reached that for its output
+ports by repairing them with their budgets 60 ps tighter. Release 1.2's layouts, in work, do not. Counted so, the
+base's ``pred_ready`` and eight ``result_data`` bits miss by up to 23.0 ps, and the ECO's ``pred_ready`` and 18
+``result_data`` bits by up to 9.9 ps, where the block's own timing reads the base's ``pred_ready`` at +54.1 ps and
+``result_data[9]`` at +62.8 ps; the base's predictor inputs, which miss by up to 22.9 ps in the block's own timing,
+miss by 4.0 ps at most counted so (run C5).
 
 Every input is timed with a ``BUFx4`` driver and every output with a 5 fF load.
 

@@ -416,3 +416,14 @@ first column.
      - 0
      - 45,848 and 45,318 (spares included)
      - 617.46 mW; ECO 411 cells disturbed by sign-off's count (375 by the project's) of 1,812
+   * - C5 (``c5_flat_rows_clean_signoff.rst``)
+     - every level, base, ECO and metal revisions
+     - ``make signoff`` of release 1.2 in work from a clean checkout of ``cbc6789`` beside the locked files, with the
+       flat check's pending rows; exit 0; ``make check-own-bad`` on its build
+     - +11.0 engine, -22.9 top, -9.3 ECO (sign-off, predictor inputs); flat -23.0 top, -9.9 ECO (output ports)
+     - -84.4 top, -96.3 ECO
+     - +8.8, +1.9, +1.6 (FF, sign-off)
+     - 0
+     - 0
+     - 45,848 and 45,318 (spares included)
+     - layouts as in C4; every configuration PASS or OPEN, nothing failing under a row

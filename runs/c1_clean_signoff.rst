@@ -4,8 +4,8 @@ C1: make signoff from a clean checkout
 Commit ``a69e1bd`` was cloned into an empty folder with an empty build folder, and ``make signoff
 SIGNOFF_FLAGS=--record`` ran there: every level of both revisions from RTL to GDS, the sign-off command on
 ``me_engine``, ``me_top`` and ``me_top_eco``, the ECO equivalence proof and the project's own checks. The engine's
-and the top's routed DEFs came out byte for byte equal to those of E5 and T11 in the working tree. The clone has no
-``../shared/lock``, so the command's lock check had nothing to compare there; it passes in the working tree.
+and the top's routed DEFs came out byte for byte equal to those of E5 and T11 in the working tree. The clone had no
+locked copy beside it, so the command's lock check had nothing to compare there; it passes in the working tree.
 
 The run found a fault of the make rules: the top's flow reads only the engine's SS and FF views, so nothing built the
 typical view, and the top's whole sign-off stopped on it at every check that loads the corners (``error run: corner

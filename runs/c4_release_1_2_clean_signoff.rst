@@ -147,6 +147,7 @@ The project's own checks
    metal, pin revision: SCAN PASS; SLVT PASS (9.84%); IR PASS (1.796%)
    metal, pin revision: flat: setup WNS -11.1 ps, hold WNS 17.6 ps                           FLAT FAIL
 
-The flat check reads the predictor miss of each top across the hierarchy (-23.0 and -9.9 ps, and -23.8 and -11.1 ps
-with the changed engine). It does not read ``signoff/pending``, so ``make signoff`` exits 1 on it, and will until the
-predictor window is mended.
+The flat check did not read ``signoff/pending``, so ``make signoff`` exited 1 on it. Its misses (-23.0 and -9.9 ps,
+and -23.8 and -11.1 ps with the changed engine) lie on the core output ports above all, not on the predictor inputs
+of the sign-off command's rows: run C5 reads the same layouts with the check that lists them (design review, case
+63).

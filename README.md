@@ -12,46 +12,47 @@ broadcasts the fill, dispatches batches by credit, merges the returns and holds 
 `me_top` routed (run T17, the base revision of release 1.2 in work, with its spare clusters), drawn by `make
 doc-images`, which also draws `doc/images/me_engine_layout.png` (S1) and `doc/images/me_top_eco_layout.png` (the pin
 revision on T17's base). `doc/images/me_top_ir_vss.png` is the VSS drop map of run T10 at M7, drawn by
-`scripts/ir_map.tcl`; the grid is the same in release 1.2, whose top drops 1.48% at most at sign-off (C4; 1.48% in C3).
+`scripts/ir_map.tcl`; the grid is the same in release 1.2, whose top drops 1.48% at most at sign-off (C5; 1.48% in C3).
 
 ## State
 
 Release 1.2 is in work on this branch and is not released: the last release is 1.1 (below). Release 1.2 adds spare
 cells to both levels and a metal-only change of function of the engine, and fixes the top's hold repair, the final
 stage's leaf balance and test-net slew, and the ECO's repairs (specification, sections "Spare cells" and "Metal
-revision"; design review, cases 45 to 62). Its state, from `make signoff` on a clean checkout of commit `6fac9e1`
-(run C4), whose engine and base top came out with the figures of the working-tree runs S1, M1 and T17:
+revision"; design review, cases 45 to 63). Its state, from `make signoff` on a clean checkout of commit `cbc6789` with
+the locked files beside it (run C5), which exited 0 in 248 minutes. Its layouts came out with the figures of runs S1, M1,
+T17 and C4. The commits after `cbc6789` change documents and the run names in `signoff/pending` alone:
 
-- `me_engine` with spare cells: `SIGNOFF PASS` (28 checks, its figures as recorded in `runs/signoff.csv`), runs S1
-  and C4.
+- `me_engine` with spare cells: `SIGNOFF PASS` (29 checks, the lock included; its figures as recorded in
+  `runs/signoff.csv`), runs S1 and C5.
 - `me_engine_metal`, the metal revision (`signoff run signoff/me_engine.toml -D variant=metal`): `SIGNOFF PASS`
-  (29 checks, frozen against the base's routed engine, no cell added, removed, moved or resized, recorded), runs M1
-  and C4.
-- `me_top` with spare cells: not signed off. Its predictor inputs miss setup at SS by 22.9 ps at sign-off on 14 ends
-  (first attempt in this release). In C4 its run passed 26 checks, left slack and record (release 1.1's figures) open
-  under their rows in `signoff/pending`, and failed levels only on the list's row for the engine's stream: the
-  engine's run in the same make had judged that stream, so the row matched nothing, and it is removed. The block draws
-  617.46 mW at sign-off, each engine counted with the 73.87 mW of its own run, against 620 mW.
-- `me_top_eco`: not signed off. Sign-off reads setup -9.3 ps at SS on 23 predictor input registers, the base's miss
-  kept, and hold +1.6 ps at FF (the flow's final report: -8.9 ps and -0.24 ps); 2 cells added (hold buffers), 209
-  resized and 200 moved, 411 by sign-off's count and 375 by the project's, which takes a cell that is both resized
-  and moved once, against a limit of 1,812; no flop added or resized, no clock cell changed, and its netlist is
-  proved equal to the base's. In C4 its run passed 28 checks and failed slack and record, which no row listed then;
-  both are now listed in `signoff/pending` with their figures.
-- `me_top_metal` and `me_top_eco_metal`, both top revisions with the changed engine: not signed off. In C4 each read
-  the slack of its top above, and failed frozen, since their variants froze the layout against itself, which the
-  sign-off command refuses. `me_top_eco_metal` is now frozen against the base's routed layout as the pin revision
-  is (goals then 6 of 6, 411 cells disturbed), and `me_top_metal`, whose layout is the base's own file, freezes
-  nothing. `make check-metal` and `make equiv-metal` pass (C4). Their sign-off variants, views and own checks are
-  in `tools/metal.mk`.
+  (30 checks, frozen against the base's routed engine, no cell added, removed, moved or resized, recorded), runs M1
+  and C5.
+- `me_top` with spare cells: not signed off. `SIGNOFF OPEN` (28 passed): its predictor inputs miss setup at SS by
+  22.9 ps on 14 ends (first attempt in this release), and `runs/signoff.csv` holds release 1.1's figures; both are
+  listed in `signoff/pending` with their figures. The block draws 617.46 mW at sign-off, each engine counted with the
+  73.87 mW of its own run, against 620 mW.
+- `me_top_eco`: not signed off. `SIGNOFF OPEN` (29 passed): setup -9.3 ps at SS on 23 predictor input registers, the
+  base's miss kept, with hold +1.6 ps at FF (the flow's final report: -8.9 ps and -0.24 ps), and record, both listed.
+  2 cells added (hold buffers), 209 resized and 200 moved, 411 by sign-off's count and 375 by the project's, which
+  takes a cell that is both resized and moved once, against a limit of 1,812; no flop added or resized, no clock cell
+  changed, and its netlist is proved equal to the base's.
+- `me_top_metal` and `me_top_eco_metal`, both top revisions with the changed engine: not signed off. Each is
+  `SIGNOFF OPEN` on the slack and record of its top above. `me_top_eco_metal` is frozen against the base's routed
+  layout as the pin revision is (frozen 3 of 3, goals 6 of 6, 411 cells disturbed); `me_top_metal`, whose layout is
+  the base's own file, freezes nothing. `make check-metal` and `make equiv-metal` pass. Their sign-off variants,
+  views and own checks are in `tools/metal.mk`.
 - The flat timing check (`make check-own`, `make check-own-eco`, and with the changed engine `make check-own-metal`,
-  `make check-own-eco-metal`) fails on every top with the predictor miss across the hierarchy: setup at SS -23.0 ps
-  (base), -9.9 ps (ECO), -23.8 and -11.1 ps with the changed engine (C4). It does not read `signoff/pending`, so `make
-  signoff` exits 1 on it. The project's other own checks pass (C4).
-- With the changed pending list and variants, the checks that they govern were run again on C4's build (`--only
-  levels,slack,record`, with frozen, bench, placement and goals for `me_top_eco_metal`): every configuration's verdict
-  is then open on slack and record alone, and nothing fails under a row (C4). No whole `make signoff` has run with the
-  changed list, and no release run.
+  `make check-own-eco-metal`) misses setup at SS on every top, on output ports above all: -23.0 ps at 10 ends
+  (`pred_ready`, eight `result_data` bits and one predictor input register) on the base, -9.9 ps at 19 output ports
+  on the ECO, -23.8 and -11.1 ps with the changed engine. Across the hierarchy the core ports' delays stand against an
+  engine register, where sign-off takes a top register on the output paths' own branch of the tree, so the outputs
+  have 77 to 79 ps less than at sign-off and the inputs 19 ps more (design review, case 63). Each top's miss is listed
+  in `signoff/pending` under its own key with its figure; the check then prints every figure and ends `FLAT OPEN`,
+  and fails on an unlisted or worse setup miss and on hold, insertion delay or skew, which are met (hold +17.6 to
+  +19.3 ps, insertion 373.2 to 481.6 ps, skew 108.3 ps). Every other own check passes, and `make check-own-bad`
+  passes on C5's build, the flat check's pending-row cases (`check-flat-timing-rows`) included.
+- No release run has been made of release 1.2.
 
 Release 1.2 against release 1.1 (runs S1, M1, T17 against C3):
 
@@ -65,7 +66,7 @@ Release 1.2 against release 1.1 (runs S1, M1, T17 against C3):
 | sign-off setup / hold, engine | +14.1 / +9.7 ps | +11.0 / +8.8 ps |
 | sign-off setup, top | +3.6 ps | -22.9 ps on the predictor inputs |
 | engine clock insertion, skew | 0.190 ns, 15.3 ps | 0.194 ns, 22.3 ps |
-| CI | 41 to 44 minutes | steps side by side: 35.7 minutes on a clean clone of f4daf42 beside a whole sign-off of the top, 27.3 minutes on an earlier commit with lighter load |
+| CI | 41 to 44 minutes | steps side by side: 31.0 minutes on a clean clone of cbc6789 with an empty HOME, beside run C5; 21.3 minutes on 1069180 alone |
 
 Release 1.1 is built from the design and flow of commit `12f280f`. Run C3 ran `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout of commit `085a92a`: every level of both revisions passed the sign-off command and every own
@@ -183,7 +184,7 @@ README's pictures, and the sign-off command `signoff`, which judges every level 
 | `make metal-engine`, `make check-metal`, `make equiv-metal` | the metal revision of the engine: the change in `eco/metal` made on the base's routed engine with spare cells, wires and vias alone, what it touched against the base (cells, nets, layers, spares used, boundary and clock wires, timing views at every corner), and its proof against its reference netlist |
 | `make check-own-metal`, `make check-own-eco-metal` | the project's own scripts on both top revisions with the changed engine |
 | `make crosstalk` | both routed levels timed with the layout tool's term for switching neighbours, by class of path, as an analysis beside sign-off |
-| `make check-own`, `make check-own-eco`, `make check-own-bad` | the project's own scripts (four-state reset check, scan shift, SLVT share, IR-drop split, flat timing), on the base and on the ECO revision, and each of them on a bad input, where it must fail |
+| `make check-own`, `make check-own-eco`, `make check-own-bad` | the project's own scripts (four-state reset check, scan shift, SLVT share, IR-drop split, flat timing), on the base and on the ECO revision, and each of them on a bad input, where it must fail, with the cases of the flat check's rows in `signoff/pending` (`check-flat-timing-rows`) |
 | `make handoff` | the hand-off views of both levels, of the ECO revision and of the metal revision (the changed engine, and both tops with it): GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC |
 | `make eco-top` | the ECO revision: the scripted stage in `eco/` on the base's routed top, its stream and its timing in each mode |
 | `make cell-classes` | placed cells of both levels by class, spare cells apart, and hold buffers by the path that they repair, from the routed DEFs, the farthest register from a spare cluster, and the block's total |
